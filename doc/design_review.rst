@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and were given only the requirements and the plan. Each fault below was shown
+with a failing case and is designed out. A second review of the plan added the
+cases in the second table. The last column names the test or run that covers
+each fix. Bench runs are those of ``aclr_engine_tb`` (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The lanes finished a block together, so a context delivered four
+       outputs at once every 64 cycles. With 32-cycle bins the counts went
+       4, 0, 4, 0 and the two contexts' bins covered different input
+       intervals.
+     - serious
+     - Paced outputs: lane ``l``'s result leaves 16 ``l`` cycles after lane
+       0's, so every output reaches the integrator at one latency ``L``, the
+       same for both contexts and all slices (specification, Paced output).
+     - bench run ``bins`` (case ``short_bins``): every count equals the bin
+       length over 16
+   * - The throughput figure fell below its bound for a correct design at
+       5 and 6 lanes, because bursts gained or lost up to ``N_LANES``
+       samples at the window's edges.
+     - serious
+     - Pacing makes each context's count exact to one sample.
+     - bench run ``workload``, ``FIGURE filtered_samples_per_kcycle``
+   * - BIST could start while contexts ran, breaking the rule of no access
+       one cycle around a change of ``BIST_EN`` and overwriting live
+       coefficients and bins.
+     - serious
+     - BIST starts only with no context enabled or running and the
+       measurement idle, else ``REFUSED`` is set. Context enables and macro
+       accesses are refused while it runs. The collars hold ``MEN`` and
+       ``BIST_MEN`` low one cycle on each side of a ``BIST_EN`` change, and
+       the wrappers assert it.
+     - bench run ``jtag_bist``
+   * - Bin sums and counts wrapped silently, for example a full-scale tone
+       over 100 sweeps of 200-sample bins.
+     - serious
+     - Saturating sum and count, all ones meaning overflow, and a stated
+       guaranteed range (specification, Power detector and integrator).
+     - bench run ``extremes`` (case ``saturate``)
+   * - A new sweep overwrote results that were still draining behind a
+       stalled ``m_axis_tready``.
+     - serious
+     - Triggers are ignored while a sweep runs, while not armed and while
+       results drain, each setting ``TRIG_IGNORED``.
+     - bench run ``sweeps`` (case ``triggers``, 10,000-cycle stall)
+   * - A context enabled in mid-measurement added to the previous
+       measurement's bins, and a context enabled at power-up filtered stale
+       delay-line contents.
+     - serious
+     - Enables take effect at the next measurement start, each context has a
+       first-sweep flag, and a started context's gate stays closed for its
+       first 16 outputs.
+     - bench run ``sweeps`` (mid-measurement enable, case ``first_sweep``)
+   * - The mixer output wrapped: ``I = Q = -32,768`` at 45 degrees gives
+       about ``-46,341``, which wraps in 16 bits.
+     - serious
+     - 17-bit mixer output, 22-bit CIC, scaled into the 16-bit delay-line
+       word.
+     - bench run ``extremes`` (case ``fullscale45``), model unit tests
+   * - Eight 16 x 16 multipliers need about 12,000 cells for the filter, so
+       the slice could not meet 17,500 cells or its outline.
+     - serious
+     - Budgets and outline recomputed. ``N_LANES`` is set from the first
+       synthesis and the planned size corrected to its count.
+     - first synthesis cell counts and first placement, in the run records
+   * - Four slices with 10-bit configuration addresses filled the 4,096-word
+       register space.
+     - minor
+     - 512 words per slice, globals in the rest.
+     - bench run ``access``
+   * - Register reads of the coefficient macro had no slot while contexts
+       ran.
+     - minor
+     - Reads are refused with ``reg_err`` as writes are.
+     - bench run ``access``
+   * - A synchronised TAP reset ignored the first TCK edges.
+     - minor
+     - The TAP's reset is released directly and timed against
+       ``jtag_tck``.
+     - bench run ``resets`` (IDCODE read from the first TCK cycle after
+       ``jtag_trst_n`` rises)
+   * - The routing strip beside the middle macro pair left 89 um for about
+       250 crossing signals.
+     - minor
+     - Macro addressing in the filter band, outputs cross one sample at a
+       time, and the wider outline gives about 215 um.
+     - first placement's congestion map, in the run records
+   * - The coefficient macro could not face lanes to its west without a
+       rotation that would turn its supply pins parallel to the Metal5
+       straps.
+     - minor
+     - It sits at R0 in the north-west corner, pins facing the filter band.
+     - floorplan check of macro orientation
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A one-bin measurement could be drained before the integrator had
+       written its only bin, so the stream carried the previous
+       measurement's word.
+     - serious
+     - Each slice reports ``trc_busy`` from a bin end until its
+       read-modify-writes are written, and the drain waits for every slice.
+     - bench run ``bins`` (case ``one_bin``, trace preloaded by an earlier
+       measurement)
+   * - A context that settled during its first sweep added new power to an
+       earlier measurement's bins, or lost sweep 1 in its later bins.
+     - serious
+     - In the first sweep every bin of a running context is written, with a
+       zero sum and count where its gate was held closed.
+     - bench run ``sweeps`` (case ``first_sweep``)
+   * - An asynchronous core reset close to a clock edge could damage words
+       of a macro in use, while simulation kept them intact.
+     - serious
+     - Coefficient and trace contents are undefined after a core reset, and
+       the coefficients must be reloaded (interface, Effect of each reset
+       alone).
+     - bench run ``resets`` (reload after the core reset)
+   * - Slices whose clocks were stopped at different times lost the common
+       frame and decimation phase.
+     - serious
+     - Every frame and decimation phase in a slice comes from the sample
+       index that the top sends with each sample.
+     - bench run ``bins`` (case ``alignment``) and ``sweeps``
+   * - After a register-port reset, a new access could receive the old
+       access's acknowledge.
+     - serious
+     - After its reset the port holds new requests until the core side shows
+       the old transfer has ended, and the crossing registers are not reset.
+     - bench run ``resets``
+   * - A cleared enable did not stop its context until another measurement
+       started, so coefficients could not be reloaded without triggers.
+     - serious
+     - While idle a cleared enable stops its context at once. MBIST checks
+       the running state as well as the enables. An ``ABORT`` command ends a
+       measurement that waits for triggers.
+     - bench run ``sweeps`` and ``jtag_bist``

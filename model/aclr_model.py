@@ -4,7 +4,7 @@ from operator import mul
 from pathlib import Path
 
 # integrator cycle of y(m) counted from a(4m + 3), fixed by the RTL
-LATENCY = 160
+LATENCY = 121
 
 N_LANES = 4
 TAPS = 8 * N_LANES

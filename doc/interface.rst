@@ -492,7 +492,8 @@ the pin and every output comes from a register. All are in the ``clk`` domain.
    * - ``rst_n``
      - in
      - 1
-     - synchronised core reset, active low
+     - synchronised core reset, active low, released again inside the slice
+       through a two-stage reset synchroniser
    * - ``smp_valid``
      - in
      - 1

@@ -316,7 +316,9 @@ its enable register next to it on the ungated clock. The enable register sits
 at the root because an enable clocked at the leaves arrives one insertion
 delay late. A slice clock runs while a context of the slice runs, while a
 register access, a trace read or a read-modify-write of the slice is pending,
-while the memory BIST runs, and for 16 cycles after the last of these. The
+while the memory BIST runs, and for 16 cycles after the last of these and
+after the core reset. A slice releases its own reset tree through a two-stage
+reset synchroniser, which needs those cycles. The
 top's sample input and distribution registers are gated off while no context
 runs. In idle, with a measurement armed and samples streaming but no context
 enabled, every slice clock is stopped and no SRAM is enabled.

@@ -31,6 +31,19 @@ module aclr_slice (
   output logic [3:0]  scan_out
 );
 
+  // reset release
+  // The slice releases its own reset tree one cycle after a register stage,
+  // so the tree has a whole cycle from that register to every flop.
+  logic core_rst_n;
+
+  aclr_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (core_rst_n)
+  );
+
+
   logic        pin_smp_valid;
   logic [31:0] pin_smp_data;
   logic [3:0]  pin_smp_index;
@@ -108,8 +121,8 @@ module aclr_slice (
   logic [3:0]  bist_error;
 
   // pin registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       pin_smp_valid <= 1'b0;
       pin_gate_run <= 2'b00;
       pin_gate_start <= 1'b0;
@@ -155,7 +168,7 @@ module aclr_slice (
 
   aclr_scheduler u_scheduler (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .smp_valid        (pin_smp_valid),
     .smp_index        (pin_smp_index),
     .gate_run         (pin_gate_run),
@@ -184,7 +197,7 @@ module aclr_slice (
 
   aclr_nco_mixer u_nco_mixer (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .smp_valid  (pin_smp_valid),
     .smp_data   (pin_smp_data),
     .smp_index  (pin_smp_index),
@@ -201,7 +214,7 @@ module aclr_slice (
 
   aclr_cic u_cic (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .ctx_active (ctx_active),
     .ctx_start  (ctx_start),
     .mix_valid  (mix_valid),
@@ -218,7 +231,7 @@ module aclr_slice (
 
   aclr_filter u_filter (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .ctx_active (ctx_active),
     .coef_set0  (coef_set0),
     .coef_set1  (coef_set1),
@@ -250,7 +263,7 @@ module aclr_slice (
 
   aclr_detector u_detector (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .gate_run       (pin_gate_run),
     .ctx_active     (ctx_active),
     .ctx_start      (ctx_start),
@@ -278,7 +291,7 @@ module aclr_slice (
 
   aclr_slice_bist u_bist (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .bist_start  (pin_bist_start),
     .bist_enable (bist_enable),
     .bist_port   (bist_port),
@@ -294,7 +307,7 @@ module aclr_slice (
   // memories
   aclr_coef_ram u_coef_ram (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .ren         (coef_ren),
     .wen         (coef_wen),
     .addr        (coef_addr),
@@ -310,7 +323,7 @@ module aclr_slice (
 
   aclr_delay_ram u_delay_ram0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .wen         (dl0_wen),
     .waddr       (dl0_waddr),
     .wdata       (dl0_wdata),
@@ -328,7 +341,7 @@ module aclr_slice (
 
   aclr_delay_ram u_delay_ram1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .wen         (dl1_wen),
     .waddr       (dl1_waddr),
     .wdata       (dl1_wdata),
@@ -346,7 +359,7 @@ module aclr_slice (
 
   aclr_trace_ram u_trace_ram (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .ren         (trace_ren),
     .wen         (trace_wen),
     .addr        (trace_addr),

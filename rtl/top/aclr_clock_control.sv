@@ -22,7 +22,8 @@ module aclr_clock_control (
 
   // slice clocks
   // Each clock runs on for 16 cycles after its last user, so that the slice
-  // can finish its pipeline and stop its contexts.
+  // can finish its pipeline and stop its contexts. It also runs for 16 cycles
+  // after the core reset, which the slice's own reset stage needs to release.
   for (genvar s = 0; s < 4; s++) begin : gen_slice
     logic [4:0] hold;
 
@@ -31,7 +32,7 @@ module aclr_clock_control (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        hold <= 5'd0;
+        hold <= HOLD_CYCLES;
       end else if (activity[s]) begin
         hold <= HOLD_CYCLES;
       end else if (hold != 5'd0) begin
@@ -42,7 +43,7 @@ module aclr_clock_control (
     // the enable register sits beside its gate on the ungated clock
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        slice_clock_on[s] <= 1'b0;
+        slice_clock_on[s] <= 1'b1;
       end else begin
         slice_clock_on[s] <= activity[s] || (hold != 5'd0);
       end

@@ -1,0 +1,497 @@
+Implementation
+==============
+
+Both levels are built with OpenROAD-flow-scripts on the ihp-sg13g2 platform.
+The slice ``aclr_slice`` is hardened once and its placed layout is abstracted
+into a LEF view and one Liberty view per corner. The top ``aclr_engine`` places
+four copies of that abstract over a strip of its own logic. The project's hook
+scripts lie in ``flow/scripts``, each level's settings in
+``flow/LEVEL/config.mk`` and the constraints in ``constraints``.
+
+Running the flow
+----------------
+
+Each stage is a make target. A stage removes its own results and restarts
+from the database that the stage before it saved, and ORFS rebuilds that
+database first when it is missing or older than its sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result in ``build/LEVEL/results/ihp-sg13g2/LEVEL/base``
+   * - ``make slice-synth``
+     - ``1_synth.odb``, and the cell counts in ``reports/.../synth_cells.txt``
+   * - ``make slice-floorplan``
+     - ``2_floorplan.odb``, with macros, pins, scan flops and power grid
+   * - ``make slice-place``
+     - ``3_place.odb``, with scan chains, and ``reports/.../place_summary.txt``
+   * - ``make slice-abstract``
+     - ``aclr_slice.lef``, ``aclr_slice_slow.lib``, ``aclr_slice_fast.lib``
+   * - ``make top-synth``, ``top-floorplan``, ``top-place``
+     - the same stages of ``aclr_engine``
+   * - ``make place``
+     - the slice placed and abstracted, then the top placed
+
+The first target also copies the platform to ``build/platform/ihp-sg13g2``
+and adds the kit's views of the three SRAM types, two of which the ORFS
+platform lacks. Every run uses ``NUM_CORES=4`` and ``OR_SEED=17`` unless they
+are given on the command line.
+
+The timing views of the slice are written from ``3_place`` in one session per
+corner. A session with both corners loaded gives the fast view the slow
+corner's clock-to-output delays.
+
+Synthesis
+---------
+
+Synthesis runs the project's Yosys script ``flow/scripts/synth.tcl`` with the
+slang front end, on every file of ``rtl/common`` and then ``rtl/slice`` (or
+``rtl/top``). Module hierarchy is kept so that cells can be counted by unit,
+and ABC maps with its area script (``ABC_AREA = 1``), which on this kit gives
+faster logic than the speed script. The SRAM macros and, at the top, the slice
+are black boxes read from their Liberty views.
+
+Clock gates are inferred before flops are mapped: every group of two or more
+flops that share a clock and a load enable gets one ``sg13g2_slgcp_1``. The
+modules below the top have no ``test_mode`` port, so the test enable (SCE) of
+every inferred gate is left open by Yosys and connected to ``test_mode`` in
+``connect_clock_gates.tcl`` when the netlist is loaded. The gates in the
+``aclr_clock_gate`` wrapper have it connected in the RTL.
+
+Flops keep their register names (``u_cic/integrator[0][3]$_DFFE_PP_``), and
+``synth_cells.tcl`` counts cells by unit without buffers and tie cells, as well
+as the share of flops behind a clock gate.
+
+Slice outline
+-------------
+
+The slice is a portrait rectangle of 1.5 to 1 at 53 % utilisation, counting
+standard cells and macros over the core. The outline is sized for the cell
+area at the end of the flow, which is the first synthesis grown by scan, the
+clock tree and timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Basis
+   * - Cells at first synthesis
+     - 543,992
+     - 38,273 cells without buffers and ties, 4,625 of them flops
+   * - Scan
+     - 67,000
+     - each flop grows from 49.0 um2 to 63.5 um2 (``sg13g2_sdfrbpq_1``)
+   * - Clock tree, repair and rebuffering
+     - 110,000
+     - 18 % of the cells with scan
+   * - Cells at the end
+     - 721,000
+     -
+   * - Macros
+     - 313,841
+     - one 256x16, two 256x32 two-port, one 256x64
+   * - Core
+     - 1,953,000
+     - (721,000 + 313,841) / 0.53
+
+A core of 1,141 by 1,712 um follows. It is rounded to whole sites and rows:
+2,375 sites of 0.48 um by 452 rows of 3.78 um, which is 1,140.00 by
+1,708.56 um (1,947,758 um2, aspect 1.499). The core starts one row and five
+sites in from the die, so the die is 1,144.80 by 1,716.12 um. The slice needs
+no ring, because the top feeds it through its TopMetal1 straps.
+
+Slice floorplan
+---------------
+
+The slice is banded from north to south in the order of its data flow. The
+script ``floorplan_slice.tcl`` finds the macros by their kit cell names and
+places them relative to the core edges, on the site and row grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+   * - North row
+     - coefficient macro at the north-west corner, delay line of context 0 at
+       the north-east corner, both R0 with their pins facing south
+   * - Filter band
+     - NCO and mixer, CIC, filter lanes and sample chains, and the macros'
+       address and data registers at their pin edges
+   * - Middle pair
+     - delay line of context 1 mirrored (MX) with its pins facing north into
+       the filter band, and the trace macro back to back with it, R0 with its
+       pins facing south, both flush with the east edge
+   * - South band
+     - detector, bin accumulators, scheduler, slice registers, BIST controller
+       and the pin registers
+
+The trace macro's lower edge lies 211.68 um (56 rows) above the core's lower
+edge. The south band holds the detector, scheduler, BIST controller, trace
+wrapper and the slice's top-level registers, which were 6,120 of the 38,273
+cells at first synthesis (16 %). That is about 115,000 um2 of the final cell
+area, and at 50 % local density it needs 230,000 um2, or 202 um over the full
+width.
+
+Metal1 to Metal4 are blocked over every macro, so the strip west of the middle
+pair is the only path between the filter band and the south band. At this
+outline it is 351.4 um wide after halos, and the script stops if it is ever
+narrower than 100 um. The samples, the gate signals, the paced filter outputs
+and the configuration bus use it.
+
+Every SRAM pin is on Metal2 along one long edge, at a pitch of 1.9 to 2.2 um.
+The halo on that edge is three rows (11.34 um), which gives 27 Metal3 tracks
+for the pins to fan out before the first standard cell. The other edges carry
+only the macro's supply columns and get 3.84 um (eight sites). The halos are
+hard placement blockages. Between the back-to-back pair one row is left empty.
+
+Slice pins
+----------
+
+All 223 pins are on Metal4 on the south edge, at a pitch of 3.84 um (eight
+tracks), in groups separated by 24 um. From west to east the groups are
+``smp_*``, ``gate_*``, ``clk`` and ``rst_n``, ``cfg_*``, ``trc_*``,
+``bist_*``, and the scan and test ports. The samples enter at the west end
+beside the routing strip, and the trace port leaves at the east end below the
+trace macro. The clock pin lies between the gate and configuration groups, a
+quarter of the width from the west edge.
+
+Slice power grid
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Purpose
+   * - Metal1
+     - 0.44 um rails on every row
+     - cell supply
+   * - Metal5
+     - 1.6 um straps, 75.6 um pitch, at mid-row
+     - mesh under TopMetal1
+   * - Metal5
+     - 2.0 um straps, 15.12 um pitch, over each SRAM
+     - picks up the SRAM's Metal4 columns VDD!, VDDARRAY! and VSS!
+   * - TopMetal1
+     - 2.2 um straps, 75.6 um pitch
+     - the slice's supply pins
+
+VDD and VSS alternate, so a strap of either net comes every 37.8 um. The rails
+join TopMetal1 through via stacks. The core's Metal5 straps are centred
+between rails, because a via stack from a rail to TopMetal1 that met a Metal5
+strap of the other net would be dropped and leave that rail unfed. VDD!,
+VDDARRAY! and VSS! of the SRAMs are joined to VDD and VSS by the global
+connections.
+
+Top floorplan
+-------------
+
+The four slices stand in one row, west to east, over a strip for the top's own
+logic along the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Basis
+   * - Slice
+     - 1,144.80 x 1,716.12
+     - the slice's die
+   * - Channel between slices
+     - 29.76
+     - 62 sites, the largest width under 30 um on the site grid
+   * - Strip
+     - 200.34
+     - 53 rows, below
+   * - Core
+     - 4,668.48 x 1,916.46
+     - four slices, three channels, the strip
+   * - Die
+     - 4,688.64 x 1,939.14
+     - 10.08 um (21 sites) and 11.34 um (3 rows) of margin
+
+The strip is sized by the wires along it rather than by its cells. At the
+first synthesis the top had 3,373 cells, which fill about 20 um of the strip.
+Between slice 0 and slice 1 the strip carries about 150 wires from slice 0 to
+the register port and collector at the east end (read data, trace data and
+their handshakes) and about 150 sample and gate wires from the west end to the
+other slices. Metal3 and Metal5 give 4.8 horizontal tracks per um, and with
+half of them left for the cells' own routing, 300 wires need 126 um. 200 um
+covers both with margin.
+
+The channels carry only supply, and are covered by hard placement blockages.
+The script ``floorplan_top.tcl`` finds the slices by their master name and
+places them on the row grid.
+
+The gates that stop each slice's clock and the gate of the sample path are
+placed by ``clock_root_top.tcl`` beside the clock port at the west end of the
+strip, each with the register that drives its enable next to it. An enable
+clocked at the end of the top's tree would reach a gate at the root one
+insertion delay late. The rest of the strip is placed by the placer, which
+puts the sample input, timer and distribution registers by their west pins,
+the TAP and MBIST controller by the JTAG pins in the middle of the south edge,
+and the register port and collector by their east pins.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West, beside the strip
+     - ``rst_n``, ``clk``, ``s_axis_*``, ``trigger``
+   * - East, beside the strip
+     - ``m_axis_*``, ``reg_*``
+   * - South, under each slice
+     - ``scan_in`` and ``scan_out`` 0 to 15, below the slice's own scan pins
+   * - South, middle
+     - ``jtag_*``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+       16 to 19
+
+The slices block every routing layer up to TopMetal1, so the west and east
+pins lie within the height of the strip.
+
+Top power grid
+--------------
+
+TopMetal2 straps of 10 um at a pitch of 40 um run east to west over the whole
+die, slices included. TopMetal1 straps of 2.2 um at a pitch of 37.8 um stand
+in the strip and the channels, and join the Metal1 rails there. The slices'
+TopMetal1 straps are their supply pins, and a macro grid over each slice only
+connects them to the TopMetal2 straps above.
+
+The supply enters at five taps per rail on TopMetal2, which ``supply_taps.tcl``
+draws as 10 um pins on the outermost straps: three on the north strap of each
+net at 1/6, 1/2 and 5/6 of the die width, and two on the south strap at 1/4
+and 3/4. These pins are the only feed points of the grid and the power sources
+for sign-off.
+
+.. list-table:: Supply taps (um, centre of the pin)
+   :header-rows: 1
+
+   * - Net
+     - North taps (y)
+     - South taps (y)
+   * - VDD
+     - 781.4, 2,344.3, 3,907.2 (1,916.3)
+     - 1,172.2, 3,516.5 (36.3)
+   * - VSS
+     - 781.4, 2,344.3, 3,907.2 (1,896.3)
+     - 1,172.2, 3,516.5 (16.3)
+
+Routing layers
+--------------
+
+Signals use Metal2 to Metal5 in the slice and Metal2 to TopMetal1 at the top,
+with Metal1 for pin access. The platform's tracks miss the cells' pin grid, so
+``make_tracks.tcl`` lays Metal1 to Metal5 at 0.48 um across and 0.42 um
+upright. ``fastroute.tcl`` leaves 65 % of Metal2, 50 % of Metal3 and 15 % of
+the layers above free in global routing, because crowding on Metal2 slows
+detailed routing most.
+
+Clocking
+--------
+
+Every register bank with a load enable is behind an inferred clock gate. At
+the first synthesis 97.0 % of the slice's flops and 84.1 % of the top's were
+gated, 96.4 % over the whole design.
+
+The kit's Liberty limits every net to a fanout of 8, clock nets included, so
+the tree builder clusters at most 8 sinks (``CTS_CLUSTER_SIZE``) and buffers
+the trunk every 100 um (``CTS_BUF_DISTANCE``). Timing repair after the tree is
+done by ``post_cts.tcl`` (with ``SKIP_CTS_REPAIR_TIMING``): it sets
+``clock_tree_built``, reads the constraints again so that every port budget
+refers to the mean clock arrival of the built tree, repairs and legalises.
+
+Constraints
+-----------
+
+The constraints are written per level and mode. ``func`` is normal operation,
+``shift`` runs every clock at 40 ns with ``scan_en`` and ``test_mode`` high,
+and ``bist`` runs the core clock at 7.14 ns with the memory test active. The
+flow reads a fourth file per level, ``LEVEL_flow.sdc``, which is ``func``
+without the case analysis on the test controls, so that repair sees the shift
+paths too.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func, bist (ns)
+     - shift (ns)
+   * - ``clk``
+     - ``clk``
+     - 7.14
+     - 40
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 20
+     - 40
+   * - ``jtag_tck``
+     - ``jtag_tck``
+     - 50
+     - 40
+
+Every clock has 0.215 ns of setup and 0.05 ns of hold uncertainty, and every
+cell and net delay has a derate of 0.95 early and 1.05 late. Port budgets are
+given against the mean clock arrival at the registers
+(``at_mean_arrival``), which is the clock itself before the tree.
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+Every data input is driven by ``sg13g2_buf_4`` and every clock input by
+``sg13g2_buf_8``, the strongest drive that the sign-off rules allow. Both
+levels see only on-chip neighbours, so every output drives 10 fF: the input
+of a ``sg13g2_buf_4`` (3.5 fF) and 38 um of Metal3 (0.18 fF per um).
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``s_axis_*``, ``m_axis_tready``
+     - clk
+     - 3.2
+     -
+   * - ``trigger``
+     - clk
+     - 3.9
+     -
+   * - ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tid``
+     - clk
+     -
+     - 2.9
+   * - ``rst_n``
+     - clk
+     - 3.2
+     -
+   * - ``scan_in``, ``scan_en``, ``test_mode`` / ``scan_out``
+     - clk
+     - 2.0
+     - 2.0
+   * - ``reg_*``
+     - reg_clk
+     - 10
+     - 10
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
+     - jtag_tck
+     - 25
+     -
+   * - ``jtag_tdo``
+     - jtag_tck, falling edge
+     -
+     - 25
+
+Every minimum delay is 0. The scan ports' budgets are the project's own: a
+slice's chain ports pass the top as wires, and 2.0 ns outside the top keeps
+them inside the slice's own budget of 4.5 ns below.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice input is registered at its pin and every output comes from a
+register, so a path across the slice boundary is one top register, a route
+along the strip and one slice register. The longest such route runs about
+4.2 mm, from the register port and collector at the east end of the strip to
+slice 0, or from the sample input at the west end to slice 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path, slow corner
+     - Delay (ns)
+   * - Clock to output of ``sg13g2_dfrbpq_1``
+     - 0.35 to 0.45
+   * - 4.2 mm of Metal3 or Metal5, ``sg13g2_buf_8`` every 500 um, 0.22 ns a stage
+     - 1.9
+   * - Skew between the top's registers and the slice's mean arrival
+     - 0.2
+   * - Top's share, rounded up for margin
+     - 4.5
+   * - Uncertainty
+     - 0.215
+   * - Left to the slice
+     - 2.4
+
+The slice's own part is a route of at most 100 um from the pin to its register
+and the register's setup time, about 0.5 ns, or a register's clock to output
+and a short route to the pin. Every data input therefore has 4.5 ns of input
+delay and every output 4.5 ns of output delay, with minimums of 0.1 ns (the
+fastest clock to output at the fast corner) and 0 ns.
+
+``rst_n`` is the core reset from the top's synchroniser at the west end of the
+strip, and its release is timed by the recovery checks of every flop in the
+slice. The top's route to slice 3 needs 2.4 ns, so the input delay of
+``rst_n`` is 2.5 ns, which leaves 4.4 ns for the slice's reset tree of about
+4,800 flops.
+
+Exceptions
+~~~~~~~~~~
+
+Every exception has its reason in the SDC beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, modes
+     - Exception
+     - Reason
+   * - both, func and bist
+     - ``scan_en`` and ``test_mode`` held at 0
+     - normal operation, scan multiplexers closed, clock gates under their
+       enables
+   * - both, shift
+     - ``scan_en`` and ``test_mode`` held at 1
+     - every flop takes its scan input, every gate is open and the resets
+       bypass their synchronisers
+   * - both, flow only
+     - multicycle of 5 (setup) and 4 (hold) from ``scan_en`` and
+       ``test_mode``
+     - they change only at the 40 ns scan rate, and the flow has no shift
+       mode
+   * - top, all
+     - ``rst_n`` and ``reg_rst_n`` bounded to one core cycle
+       (``set_max_delay -ignore_clock_latency``), hold left out
+     - asynchronous assertion, release resampled by a synchroniser
+   * - top, all
+     - ``reg_clk`` to ``clk`` and back bounded to one core cycle, hold left
+       out
+     - four-phase handshake through two-flop synchronisers, data held stable
+       by the handshake
+   * - top, all
+     - ``jtag_tck`` to ``clk`` and back bounded to one core cycle, hold left
+       out
+     - MBIST start toggle and status through synchronisers
+
+No clock groups or full false paths are used, because either would remove the
+bound from a crossing. At the slice, ``func`` and ``bist`` time the same
+paths: the macros' views have no arcs conditioned on the BIST enable, so the
+BIST ports are timed at the core clock in both modes.
+
+Scan
+----
+
+Flops are swapped for their scan twins in ``floorplan_slice.tcl`` and
+``floorplan_top.tcl``, ahead of the power grid, because ``scan_replace``
+crashes on this platform once the grid is built. ``scan_stitch.tcl`` stitches
+the chains after global placement, by location. Each clock domain gets at
+least one chain, and the rest go to the domain with the longest chains. A
+domain's flops are cut into one column per chain with equal counts, and in
+each column the chain snakes upward in bands of 30 um. A chain never ends on
+the first stage of a synchroniser. The RTL ties each scan output low, and the
+script removes that tie and moves the port to the last flop of its chain.
+
+Each slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, all in
+the ``clk`` domain. At the top the 16 slice chains go straight to ports 0 to
+15, and the top's own chains use ports 16 to 19.

@@ -243,8 +243,13 @@ module aclr_detector (
     assign bin_count[c] = (sample_add && power_ctx == c) ? count_added : acc_count[c];
     assign bin_close[c] = gate_view_bin_end[c] & gate_run[c];
 
-    always_ff @(posedge clk) begin
-      if (ctx_start[c] | gate_view_bin_end[c]) begin
+    // a context that never starts still writes its first-sweep bins, so the
+    // accumulator must hold zero from reset
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_sum[c] <= '0;
+        acc_count[c] <= '0;
+      end else if (ctx_start[c] | gate_view_bin_end[c] | gate_start) begin
         acc_sum[c] <= '0;
         acc_count[c] <= '0;
       end else if (sample_add && power_ctx == c) begin

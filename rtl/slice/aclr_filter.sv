@@ -224,10 +224,10 @@ module aclr_filter (
     end
   end
 
-  single_block: assert property (@(posedge clk)
+  single_block: assert property (@(posedge clk) disable iff (!rst_n)
     !(coef_request0 & coef_request1));
 
-  odd_index: assert property (@(posedge clk)
+  odd_index: assert property (@(posedge clk) disable iff (!rst_n)
     !cic_valid | cic_index[0]);
 
 endmodule

@@ -259,7 +259,11 @@ module aclr_global_regs (
         SLICE_WAIT: begin
           if (cfg_ack[target_slice]) begin
             if (polling) begin
-              settled_q[2*target_slice +: 2] <= target_rdata[5:4] & target_run;
+              for (int s = 0; s < 4; s++) begin
+                if (target_slice == s) begin
+                  settled_q[2*s +: 2] <= target_rdata[5:4] & target_run;
+                end
+              end
               target_slice                   <= target_slice + 2'd1;
               if (poll_last) begin
                 slice_state <= SLICE_REPLY;

@@ -275,6 +275,24 @@ def alignment():
     return case, Source(PLAN_TONES, PLAN_NOISE, 0xA54FF53A)
 
 
+def stopped_slices():
+    case = Case("stopped_slices")
+    freq = 0xE0000000
+    case.load([freq] * 8, [coefficients.ROOT_RAISED_COSINE] * 8)
+    case.start(settings(16, 64, 1), 0x03)
+    k = case.first_gate_trigger(settled_cycle(8) + model.GUARD)
+    end = case.trigger(k)
+    # accesses clock slice 1 for a few cycles at a time while it is stopped
+    for step in range(4):
+        case.write(k + 40 + EVENT_SPACING * step, model.SLICE_STRIDE + model.SLICE_REGISTERS + step % 2, freq)
+    end = case.drain_end(end)
+    # 24-cycle bins take 2 and 1 outputs in turn, so a slice out of phase shows
+    k = case.restart(sample_after(end), {model.CTX_ENABLE: 0x0F, model.BIN_LENGTH: 24})
+    k = case.first_gate_trigger(settled_cycle(k + 15) + model.GUARD)
+    case.drain_end(case.trigger(k))
+    return case, Source(PLAN_TONES, PLAN_NOISE, 0x510E527F)
+
+
 def triggers():
     case = Case("triggers")
     case.load(PLAN_FREQ, PLAN_TAPS)
@@ -296,7 +314,7 @@ def triggers():
     return case, Source(PLAN_TONES, PLAN_NOISE, 0x510E527F)
 
 
-CASES = [workload, partial, idle, short_bins, one_bin, fullscale45, saturate, first_sweep, alignment, triggers]
+CASES = [workload, partial, idle, short_bins, one_bin, fullscale45, saturate, first_sweep, alignment, stopped_slices, triggers]
 
 # the testbench holds m_axis_tready low this long in one drain
 DRAIN_STALL = {"triggers": 10000}
@@ -346,6 +364,11 @@ def check(name, engine):
         words = beats_by_context(measurements[0])
         if any(words[context] != words[0] for context in words):
             raise model.ModelError("alignment: contexts differ")
+    if name == "stopped_slices":
+        words = beats_by_context(measurements[1])
+        counts = [data >> 48 for data in words[0]]
+        if sorted(set(counts)) != [1, 2] or words[2] != words[0] or words[3] != words[1]:
+            raise model.ModelError("stopped_slices: slice 1 differs from slice 0 or the bins do not alternate")
     if name == "triggers" and len(engine.ignored_triggers) != 13:
         raise model.ModelError("triggers: %d triggers ignored" % len(engine.ignored_triggers))
 

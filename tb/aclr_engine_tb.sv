@@ -130,7 +130,7 @@ module aclr_engine_tb;
   longint cycle_count;
   longint watchdog_cycles;
 
-  // case files
+  // case contents
   logic [31:0] info_words [0:15];
   logic [43:0] setup_words [0:MAX_SETUP-1];
   logic [31:0] samples [0:MAX_SAMPLES-1];
@@ -182,10 +182,14 @@ module aclr_engine_tb;
   longint count_sum;
   logic check_bin_counts;
   logic check_identical_contexts;
+  logic check_matching_slices;
+  logic data_unknown;
+  int nonzero_sums;
   logic check_saturation;
   int saturated_sums;
   int unsaturated_sums;
   logic [63:0] first_context_data [0:127];
+  logic [63:0] local_context_data [0:1][0:127];
   logic held_valid;
   logic [63:0] held_data;
   logic [2:0] held_tid;
@@ -193,7 +197,7 @@ module aclr_engine_tb;
   int reset_edges;
 
   // ready control
-  logic random_stalls;
+  int ready_low_percent;
   int stall_after_beat;
   int stall_cycles;
   int stall_remaining;
@@ -228,6 +232,7 @@ module aclr_engine_tb;
   logic [63:0] jtag_data_in;
   logic [63:0] jtag_data_out;
   logic jtag_pending;
+  int jtag_pause_bit;
   logic jtag_shifting;
   logic jtag_was_shifting;
   logic register_wire_busy;
@@ -283,6 +288,13 @@ module aclr_engine_tb;
         if (seen == position) return c;
         seen++;
       end
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_local_context(input logic [7:0] enable, input int local_context);
+    for (int c = local_context; c < 8; c += 2) begin
+      if (enable[c]) return c;
     end
     return -1;
   endfunction
@@ -557,8 +569,8 @@ module aclr_engine_tb;
       m_axis_tready <= 1'b0;
       stall_remaining--;
       stall_active = stall_remaining > 0;
-    end else if (random_stalls) begin
-      m_axis_tready <= ($urandom % 4) != 0;
+    end else if (ready_low_percent > 0) begin
+      m_axis_tready <= ($urandom % 100) >= ready_low_percent;
     end else begin
       m_axis_tready <= 1'b1;
     end
@@ -573,7 +585,8 @@ module aclr_engine_tb;
     logic [47:0] sum;
     count = m_axis_tdata[63:48];
     sum = m_axis_tdata[47:0];
-    if (m_axis_tid !== expect_tid[beats_seen] || m_axis_tlast !== expect_tlast[beats_seen] || m_axis_tdata !== expect_data[beats_seen])
+    if (m_axis_tid !== expect_tid[beats_seen] || m_axis_tlast !== expect_tlast[beats_seen] ||
+        (!data_unknown && m_axis_tdata !== expect_data[beats_seen]))
       fail($sformatf("beat %0d: got tid %0d tlast %0d count %0d sum %h, expected tid %0d tlast %0d count %0d sum %h",
                      beats_seen, m_axis_tid, m_axis_tlast, count, sum,
                      expect_tid[beats_seen], expect_tlast[beats_seen], expect_data[beats_seen][63:48], expect_data[beats_seen][47:0]));
@@ -598,6 +611,14 @@ module aclr_engine_tb;
         else if (m_axis_tdata !== first_context_data[bin])
           fail($sformatf("context %0d bin %0d differs from the first context: %h against %h", context_number, bin, m_axis_tdata, first_context_data[bin]));
       end
+      if (check_matching_slices) begin
+        if (context_number == first_local_context(measurement_enable[measurement], context_number % 2))
+          local_context_data[context_number % 2][bin] = m_axis_tdata;
+        else if (m_axis_tdata !== local_context_data[context_number % 2][bin])
+          fail($sformatf("context %0d bin %0d differs from context %0d: %h against %h", context_number, bin,
+                         first_local_context(measurement_enable[measurement], context_number % 2), m_axis_tdata,
+                         local_context_data[context_number % 2][bin]));
+      end
       if (check_saturation) begin
         if (sum == 48'hFFFF_FFFF_FFFF) saturated_sums++;
         else unsaturated_sums++;
@@ -606,6 +627,7 @@ module aclr_engine_tb;
           fail($sformatf("context %0d bin %0d count %0d outside the bin length", context_number, bin, count));
       end
     end
+    if (sum != 48'h0) nonzero_sums++;
     count_sum += count;
     beats_seen++;
     if (beats_seen == stall_after_beat) begin
@@ -686,12 +708,13 @@ module aclr_engine_tb;
     measurement_count = 0;
     saturated_sums = 0;
     unsaturated_sums = 0;
+    nonzero_sums = 0;
     trigger_next = 0;
     held_valid = 1'b0;
     monitor_enable = 1'b1;
   endtask
 
-  // directed expectation for a zero input: every bin holds its samples and no power
+  // with a zero input every sum is zero and only the counts are left to judge
   task automatic expect_zero_input(input logic [7:0] enable, input int bin_count, input int count);
     for (int c = 0; c < 8; c++) begin
       if (enable[c]) begin
@@ -783,11 +806,11 @@ module aclr_engine_tb;
     end
   endtask
 
-  task automatic run_case(input string name, input logic stalls);
+  task automatic run_case(input string name, input int ready_low);
     load_case(name);
     core_reset(12);
     monitor_restart();
-    random_stalls = stalls;
+    ready_low_percent = ready_low;
     configure_case();
     start_case(PAD_NONE);
     finish_case(1'b1);
@@ -817,14 +840,20 @@ module aclr_engine_tb;
       while (!jtag_pending) @(posedge jtag_tck);
       jtag_data_out = 64'h0;
       if (jtag_kind == JTAG_MOVE) begin
+        jtag_shifting = 1'b0;
         jtag_moves(jtag_bits, jtag_tms_bits[7:0]);
       end else begin
         if (jtag_kind == JTAG_IR) jtag_moves(4, 8'b0011);
         if (jtag_kind == JTAG_DR) jtag_moves(3, 8'b001);
         jtag_shifting = 1'b1;
         for (int i = 0; i < jtag_bits; i++) begin
-          jtag_cycle(jtag_kind == JTAG_SHIFT ? 1'b0 : i == jtag_bits - 1, jtag_data_in[i], tdo);
+          jtag_cycle(jtag_kind == JTAG_SHIFT ? jtag_tms_bits[i] : i == jtag_bits - 1 || i == jtag_pause_bit - 1, jtag_data_in[i], tdo);
           jtag_data_out[i] = tdo;
+          if (jtag_kind != JTAG_SHIFT && i == jtag_pause_bit - 1) begin
+            jtag_shifting = 1'b0;
+            jtag_moves(4, 8'b0100);
+            jtag_shifting = 1'b1;
+          end
         end
         jtag_shifting = jtag_kind == JTAG_SHIFT;
         if (jtag_kind != JTAG_SHIFT) jtag_moves(2, 8'b01);
@@ -833,7 +862,7 @@ module aclr_engine_tb;
     end
   end
 
-  // the driver flags a shift from the edge before its first bit, so skip one edge after it clears
+  // the driver flags a shift from the edge before its first bit, so one edge is skipped after it clears
   always @(posedge jtag_tck) begin
     if (idle_checks && !jtag_shifting && !jtag_was_shifting && jtag_tdo !== 1'b0) fail("jtag_tdo not zero outside a shift");
     jtag_was_shifting = jtag_shifting;
@@ -877,6 +906,14 @@ module aclr_engine_tb;
     if (data_out[31:0] !== IDCODE) fail($sformatf("IDCODE reads %h", data_out[31:0]));
   endtask
 
+  // scan that stops in Pause-IR or Pause-DR after its first bits
+  task automatic jtag_paused_scan(input logic instruction, input int bits, input int first_bits,
+                                  input logic [63:0] data_in, output logic [63:0] data_out);
+    jtag_pause_bit = first_bits;
+    jtag_run(instruction ? JTAG_IR : JTAG_DR, bits, 64'h0, data_in, data_out);
+    jtag_pause_bit = 0;
+  endtask
+
   task automatic jtag_mbist(input logic start, output logic [33:0] captured);
     logic [63:0] data_out;
     jtag_dr_scan(34, {63'h0, start}, data_out);
@@ -889,12 +926,11 @@ module aclr_engine_tb;
     if (captured !== expected) fail($sformatf("%s: MBIST register %h, expected %h", what, captured, expected));
   endtask
 
-  // a reset during a DR scan, then IDCODE from the first TCK cycle after it
+  // reset in a DR scan, then IDCODE
   task automatic jtag_reset_in_scan(input int bits_before);
     logic [63:0] data_out;
     jtag_instruction(IR_BYPASS);
-    jtag_run(JTAG_MOVE, 3, 64'b001, 64'h0, data_out);
-    jtag_run(JTAG_SHIFT, bits_before, 64'h0, 64'hFFFF_FFFF_FFFF_FFFF, data_out);
+    jtag_run(JTAG_SHIFT, 3 + bits_before, 64'b001, 64'hFFFF_FFFF_FFFF_FFFF, data_out);
     #17.3;
     jtag_trst_n = 1'b0;
     jtag_shifting = 1'b0;
@@ -913,7 +949,7 @@ module aclr_engine_tb;
   // tests
   task automatic test_workload();
     real figure;
-    run_case("workload", 1'b0);
+    run_case("workload", 0);
     figure = 1000.0 * real'(count_sum) / (real'(case_bin_length) * real'(case_bin_count) * real'(case_sweep_count));
     $display("FIGURE filtered_samples_per_kcycle %0.2f", figure);
   endtask
@@ -922,7 +958,7 @@ module aclr_engine_tb;
     load_case("idle");
     core_reset(12);
     monitor_restart();
-    random_stalls = 1'b0;
+    ready_low_percent = 0;
     configure_case();
     start_case(PAD_NONE);
     if (trigger_total > 0) begin
@@ -938,39 +974,83 @@ module aclr_engine_tb;
   endtask
 
   task automatic test_partial();
-    run_case("partial", 1'b0);
+    run_case("partial", 0);
+  endtask
+
+  // Each slice runs a single context here, so the idle half of every frame is
+  // exercised. Slices with the same setup must give the same bins, which lets
+  // random input be judged without the model.
+  task automatic lone_context_measurement();
+    clear_case("lone_contexts");
+    monitor_restart();
+    measurement_total = 1;
+    register_write(REG_CTX_ENABLE, 32'h0);
+    for (int s = 0; s < 4; s++) begin
+      register_write(slice_register(s, SLICE_FREQ0), 32'h0A3D_70A4);
+      register_write(slice_register(s, SLICE_FREQ1), 32'hF5C2_8F5C);
+      register_write(slice_register(s, SLICE_COEF_SET), 32'h11);
+      for (int j = 0; j < 32; j++) register_write(coefficient_address(s, 64 + j), 32'(16'(j * (31 - j))));
+    end
+    register_write(REG_GATE_DELAY, 32'd0);
+    register_write(REG_BIN_LENGTH, 32'd32);
+    register_write(REG_BIN_COUNT, 32'd8);
+    register_write(REG_SWEEP_COUNT, 32'd1);
+    register_write(REG_CTX_ENABLE, 32'hA5);
+    register_write(REG_STATUS, STATUS_STICKY);
+    register_write(REG_CONTROL, 32'h1);
+    stream_start(PAD_RANDOM);
+    expect_zero_input(8'hA5, 8, 2);
+    data_unknown = 1'b1;
+    check_bin_counts = 1'b1;
+    check_matching_slices = 1'b1;
+    wait_register(REG_CTX_SETTLED, 32'hFF, 32'hA5, "settling of the lone contexts");
+    wait_samples(40);
+    pulse_trigger();
+    finish_case(1'b0);
+    if (nonzero_sums == 0) fail("random input gave no power in any bin");
+    data_unknown = 1'b0;
+    check_bin_counts = 1'b0;
+    check_matching_slices = 1'b0;
+    register_write(REG_CTX_ENABLE, 32'h0);
+    stream_stop();
   endtask
 
   task automatic test_bins();
     check_bin_counts = 1'b1;
-    run_case("short_bins", 1'b1);
+    run_case("short_bins", 25);
     check_bin_counts = 1'b0;
-    run_case("one_bin", 1'b1);
+    run_case("one_bin", 60);
     check_bin_counts = 1'b1;
     check_identical_contexts = 1'b1;
-    run_case("alignment", 1'b0);
+    run_case("alignment", 0);
     check_bin_counts = 1'b0;
     check_identical_contexts = 1'b0;
+    run_case("stopped_slices", 30);
+    lone_context_measurement();
   endtask
 
   task automatic test_extremes();
-    run_case("fullscale45", 1'b1);
+    run_case("fullscale45", 40);
     check_saturation = 1'b1;
-    run_case("saturate", 1'b0);
+    run_case("saturate", 0);
     check_saturation = 1'b0;
     if (saturated_sums == 0) fail("no bin sum saturated");
     if (unsaturated_sums == 0) fail("every bin sum saturated");
   endtask
 
-  // zero input keeps every expected sum at zero, so only counts and order are judged
+  // directed measurement of zero input
   task automatic directed_measurement(input logic [7:0] enable, input logic [7:0] enable_next);
     clear_case("directed");
     monitor_restart();
     measurement_total = 1;
+    register_write(REG_GATE_DELAY, 32'd5);
+    register_write(REG_BIN_LENGTH, 32'd32);
+    register_write(REG_BIN_COUNT, 32'd8);
+    register_write(REG_SWEEP_COUNT, 32'd2);
     register_write(REG_STATUS, STATUS_STICKY);
     register_write(REG_CONTROL, 32'h1);
     register_check(REG_CTX_RUN, {24'h0, enable});
-    expect_zero_input(enable, 8, 4);
+    expect_zero_input(enable, 8, 2 * 32 / 16);
     wait_register(REG_CTX_SETTLED, 32'hFF, {24'h0, enable}, "settling before the directed sweep");
     wait_samples(80);
     pulse_trigger();
@@ -994,7 +1074,7 @@ module aclr_engine_tb;
     load_case("triggers");
     core_reset(12);
     monitor_restart();
-    random_stalls = 1'b0;
+    ready_low_percent = 0;
     stall_after_beat = 100;
     stall_cycles = 10000;
     configure_case();
@@ -1026,16 +1106,12 @@ module aclr_engine_tb;
     stall_after_beat = 0;
     stall_cycles = 0;
 
-    // an enable cleared in mid-measurement stops its context at the end, one set waits for START
-    register_write(REG_GATE_DELAY, 32'd5);
-    register_write(REG_BIN_LENGTH, 32'd32);
-    register_write(REG_BIN_COUNT, 32'd8);
-    register_write(REG_SWEEP_COUNT, 32'd2);
+    // enables written in mid-measurement
     directed_measurement(case_running & ~last_context, case_running);
     register_check(REG_CTX_RUN, {24'h0, case_running & ~last_context});
     directed_measurement(case_running, case_running);
 
-    // a cleared enable stops its slice at once while idle
+    // enable cleared while idle
     slice = 0;
     while (slice < 3 && (last_context >> (2 * slice)) > 8'h3) slice++;
     slice_bits = 8'(2'b11 << (2 * slice));
@@ -1049,7 +1125,7 @@ module aclr_engine_tb;
     register_check(REG_CTX_RUN, 32'h0);
     stream_stop();
 
-    run_case("first_sweep", 1'b1);
+    run_case("first_sweep", 25);
   endtask
 
   task automatic register_port_reset(input logic old_write, input int delay, input logic new_write,
@@ -1134,7 +1210,7 @@ module aclr_engine_tb;
     end
     if (beats_seen != 0) fail("beats appeared from the interrupted measurement");
 
-    // core reset with an MBIST start refused, then an access in its first cycle
+    // core reset with a refused MBIST start
     register_write(REG_BIN_COUNT, 32'd5);
     @(posedge clk);
     #(clock_period_ns * 0.29);
@@ -1153,7 +1229,7 @@ module aclr_engine_tb;
     repeat (200) @(posedge clk);
     stream_stop();
 
-    // the measurement again, with the other resets in mid-traffic
+    // the other resets in mid-traffic
     load_case("partial");
     monitor_restart();
     configure_case();
@@ -1169,6 +1245,7 @@ module aclr_engine_tb;
   endtask
 
   task automatic test_access();
+    int first_beat;
     logic [11:0] unmapped [0:9];
     logic [11:0] read_only [0:5];
 
@@ -1275,6 +1352,30 @@ module aclr_engine_tb;
       register_check(slice_register(s, SLICE_STATUS), 32'h0);
     end
 
+    // walking bits through the slice registers
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 32; i++) begin
+        register_write(slice_register(s, SLICE_FREQ0), 32'h1 << i);
+        register_check(slice_register(s, SLICE_FREQ0), 32'h1 << i);
+        register_check(slice_register(s, SLICE_FREQ1), (i == 0) ? 32'hF0E1_D2C3 - 32'(s) : ~(32'h1 << (i - 1)));
+        register_write(slice_register(s, SLICE_FREQ1), ~(32'h1 << i));
+        register_check(slice_register(s, SLICE_FREQ1), ~(32'h1 << i));
+        register_check(slice_register(s, SLICE_FREQ0), 32'h1 << i);
+      end
+      for (int i = 0; i < 4; i++) begin
+        register_write(slice_register(s, SLICE_COEF_SET), 32'h1 << (i + (i / 2) * 2));
+        register_check(slice_register(s, SLICE_COEF_SET), 32'h1 << (i + (i / 2) * 2));
+        register_check(slice_register(s, SLICE_FREQ0), 32'h8000_0000);
+        register_check(slice_register(s, SLICE_FREQ1), 32'h7FFF_FFFF);
+      end
+      register_write(slice_register(s, SLICE_COEF_SET), 32'((s << 4) | (3 - s)));
+    end
+    for (int s = 0; s < 4; s++) begin
+      register_check(slice_register(s, SLICE_FREQ0), 32'h8000_0000);
+      register_check(slice_register(s, SLICE_FREQ1), 32'h7FFF_FFFF);
+      register_check(slice_register(s, SLICE_COEF_SET), 32'((s << 4) | (3 - s)));
+    end
+
     // status, control and the sticky trigger bit
     register_write(REG_STATUS, 32'hFFFF_FFFF);
     register_check(REG_STATUS, 32'h0);
@@ -1320,6 +1421,10 @@ module aclr_engine_tb;
     register_check(slice_register(1, SLICE_STATUS), 32'h0);
     register_check(slice_register(2, SLICE_STATUS), 32'h1);
     register_check(slice_register(3, SLICE_STATUS), 32'h0);
+
+    // refused before the first sample has reached the running contexts
+    register_read_refused(coefficient_address(0, 5));
+    register_write_refused(coefficient_address(2, 5), 32'h0000_0505);
     stream_start(PAD_ZERO);
 
     // refusals while armed
@@ -1381,6 +1486,49 @@ module aclr_engine_tb;
     register_check(REG_CTX_RUN, 32'h12);
     register_read_refused(coefficient_address(0, 63));
 
+    // abort in a sweep
+    register_write(REG_BIN_LENGTH, 32'd1024);
+    register_write(REG_STATUS, STATUS_STICKY);
+    register_write(REG_CONTROL, 32'h1);
+    pulse_trigger();
+    wait_samples(100);
+    status_check(STATE_SWEEP, 32'h0, 32'h0);
+    register_write(REG_CONTROL, 32'h2);
+    wait_state(STATE_IDLE, "abort in a sweep");
+
+    // abort in a drain leaves the beats already sent in order
+    register_write(REG_BIN_LENGTH, 32'd16);
+    register_write(REG_BIN_COUNT, 32'd128);
+    register_write(REG_CONTROL, 32'h1);
+    first_beat = expect_total;
+    expect_zero_input(8'h12, 128, 1);
+    pulse_trigger();
+    while (beats_seen < first_beat + 40) @(posedge clk);
+    register_write(REG_CONTROL, 32'h2);
+    wait_state(STATE_IDLE, "abort in a drain");
+    repeat (50) @(posedge clk);
+    if (beats_seen >= expect_total) fail("the drain ran to its end through an abort");
+    expect_total = beats_seen;
+    measurement_beats[measurement_count-1] = beats_seen - first_beat;
+
+    // a measurement after the aborts
+    register_write(REG_BIN_COUNT, 32'd4);
+    register_write(REG_CONTROL, 32'h1);
+    expect_zero_input(8'h12, 4, 1);
+    pulse_trigger();
+    while (beats_seen < expect_total) @(posedge clk);
+    wait_state(STATE_IDLE, "measurement after the aborts");
+    status_check(STATE_IDLE, STATUS_DONE, STATUS_DONE);
+
+    // a single bin, drained as soon as its last read-modify-write is written
+    register_write(REG_BIN_LENGTH, 32'd32);
+    register_write(REG_BIN_COUNT, 32'd1);
+    register_write(REG_CONTROL, 32'h1);
+    expect_zero_input(8'h12, 1, 2);
+    pulse_trigger();
+    while (beats_seen < expect_total) @(posedge clk);
+    wait_state(STATE_IDLE, "single bin measurement");
+
     // stopping contexts while idle
     register_write(REG_CTX_ENABLE, 32'h10);
     register_check(REG_CTX_RUN, 32'h10);
@@ -1424,6 +1572,16 @@ module aclr_engine_tb;
     jtag_run(JTAG_MOVE, 6, 64'b011111, 64'h0, data_out);
     jtag_idcode_check();
 
+    // pause states
+    jtag_paused_scan(1'b0, 32, 13, 64'h0, data_out);
+    if (data_out[31:0] !== IDCODE) fail($sformatf("IDCODE read through Pause-DR gave %h", data_out[31:0]));
+    jtag_paused_scan(1'b1, 4, 1, {60'h0, IR_BYPASS}, data_out);
+    if (data_out[3:0] !== IR_CAPTURE) fail($sformatf("instruction register captured %b before Pause-IR", data_out[3:0]));
+    jtag_dr_scan(8, 64'h3C, data_out);
+    if (data_out[7:0] !== 8'h78) fail($sformatf("BYPASS after a paused instruction scan shifted %h", data_out[7:0]));
+    jtag_paused_scan(1'b1, 4, 3, {60'h0, IR_IDCODE}, data_out);
+    jtag_idcode_check();
+
     // refused while a context is enabled
     register_write(REG_CTX_ENABLE, 32'h40);
     jtag_instruction(IR_MBIST);
@@ -1451,6 +1609,21 @@ module aclr_engine_tb;
     jtag_instruction(IR_MBIST);
     jtag_mbist_check({2'b00, 32'hFFFF_0000}, "completed BIST");
 
+    // repeated runs, read back right after the start
+    // No March C- can finish within a few TCK cycles, so a capture that shows
+    // BUSY must show every done flag cleared by the start.
+    for (int idle_cycles = 0; idle_cycles < 8; idle_cycles++) begin
+      jtag_mbist(1'b1, captured);
+      if (captured !== {2'b00, 32'hFFFF_0000}) fail($sformatf("MBIST register %h before a repeated start", captured));
+      if (idle_cycles > 0) jtag_run(JTAG_MOVE, idle_cycles, 64'h0, 64'h0, data_out);
+      jtag_mbist(1'b0, captured);
+      if (captured[32] === 1'b1 && captured[31:16] !== 16'h0)
+        fail($sformatf("done flags %h while BUSY right after a start", captured[31:16]));
+      wait_register(REG_STATUS, STATUS_BIST_BUSY, 32'h0, "repeated memory BIST");
+      register_check(REG_BIST_RESULT, 32'hFFFF_0000);
+      jtag_mbist_check({2'b00, 32'hFFFF_0000}, "repeated BIST");
+    end
+
     // refused start keeps the flags
     register_write(REG_CTX_ENABLE, 32'h01);
     jtag_mbist(1'b1, captured);
@@ -1472,8 +1645,8 @@ module aclr_engine_tb;
     finish_case(1'b1);
   endtask
 
-  // Every test runs in a process of its own. Verilator inlines all task calls, and one
-  // process holding every test became a single C++ function that took minutes to compile.
+  // each test runs in a process of its own because Verilator inlines every task call,
+  // and a single process holding all tests became one C++ function that took minutes to compile
   initial begin
     @(test_start);
     if (test_name == "workload") begin
@@ -1577,6 +1750,7 @@ module aclr_engine_tb;
     response_data = 32'h0;
     response_error = 1'b0;
     jtag_pending = 1'b0;
+    jtag_pause_bit = 0;
     jtag_shifting = 1'b0;
     jtag_was_shifting = 1'b0;
     register_wire_busy = 1'b0;
@@ -1597,13 +1771,16 @@ module aclr_engine_tb;
     events_enabled = 1'b0;
     register_events_done = 1'b1;
     monitor_enable = 1'b0;
-    random_stalls = 1'b0;
+    ready_low_percent = 0;
     stall_after_beat = 0;
     stall_cycles = 0;
     stall_remaining = 0;
     stall_active = 1'b0;
     check_bin_counts = 1'b0;
     check_identical_contexts = 1'b0;
+    check_matching_slices = 1'b0;
+    data_unknown = 1'b0;
+    nonzero_sums = 0;
     check_saturation = 1'b0;
     held_valid = 1'b0;
     reset_edges = 0;

@@ -27,8 +27,11 @@ database first when it is missing or older than its sources.
    * - ``make slice-place``
      - ``3_place.odb``, with scan chains, and ``reports/.../place_summary.txt``
    * - ``make slice-abstract``
-     - ``aclr_slice.lef``, ``aclr_slice_slow.lib``, ``aclr_slice_fast.lib``
-   * - ``make top-synth``, ``top-floorplan``, ``top-place``
+     - ``aclr_slice.lef`` and ``aclr_slice_slow.lib``, ``_fast.lib`` and
+       ``_typ.lib``
+   * - ``make slice-cts``
+     - ``4_cts.odb``, the clock tree and the repair after it
+   * - ``make top-synth``, ``top-floorplan``, ``top-place``, ``top-cts``
      - the same stages of ``aclr_engine``
    * - ``make place``
      - the slice placed and abstracted, then the top placed
@@ -38,8 +41,9 @@ and adds the kit's views of the three SRAM types, two of which the ORFS
 platform lacks. Every run uses ``NUM_CORES=4`` and ``OR_SEED=17`` unless they
 are given on the command line.
 
-The timing views of the slice are written from ``3_place`` in one session per
-corner. A session with both corners loaded gives the fast view the slow
+The placement targets also write the placement report and a picture of the
+placed layout into ``runs``. The timing views of the slice are written from
+``3_place`` in one session per corner. A session with both corners loaded gives the fast view the slow
 corner's clock-to-output delays.
 
 Synthesis
@@ -59,7 +63,7 @@ every inferred gate is left open by Yosys and connected to ``test_mode`` in
 ``connect_clock_gates.tcl`` when the netlist is loaded. The gates in the
 ``aclr_clock_gate`` wrapper have it connected in the RTL.
 
-Flops keep their register names (``u_cic/integrator[0][3]$_DFFE_PP_``), and
+Flops keep their register names (``u_nco_mixer/phase[0][31]$_DFFE_PP_``), and
 ``synth_cells.tcl`` counts cells by unit without buffers and tie cells, as well
 as the share of flops behind a clock gate.
 
@@ -155,8 +159,8 @@ tracks), in groups separated by 24 um. From west to east the groups are
 ``smp_*``, ``gate_*``, ``clk`` and ``rst_n``, ``cfg_*``, ``trc_*``,
 ``bist_*``, and the scan and test ports. The samples enter at the west end
 beside the routing strip, and the trace port leaves at the east end below the
-trace macro. The clock pin lies between the gate and configuration groups, a
-quarter of the width from the west edge.
+trace macro. The clock pin lies between the gate and configuration groups,
+258.7 um from the west edge, and the pins end 1,000 um from it.
 
 Slice power grid
 ----------------
@@ -216,7 +220,8 @@ logic along the south edge.
      - 10.08 um (21 sites) and 11.34 um (3 rows) of margin
 
 The strip is sized by the wires along it rather than by its cells. At the
-first synthesis the top had 3,373 cells, which fill about 20 um of the strip.
+first synthesis the top had 3,373 cells, which with scan and repair take
+104,000 um2, or 22 um of the strip's full width.
 Between slice 0 and slice 1 the strip carries about 150 wires from slice 0 to
 the register port and collector at the east end (read data, trace data and
 their handshakes) and about 150 sample and gate wires from the west end to the
@@ -232,10 +237,35 @@ The gates that stop each slice's clock and the gate of the sample path are
 placed by ``clock_root_top.tcl`` beside the clock port at the west end of the
 strip, each with the register that drives its enable next to it. An enable
 clocked at the end of the top's tree would reach a gate at the root one
-insertion delay late. The rest of the strip is placed by the placer, which
-puts the sample input, timer and distribution registers by their west pins,
-the TAP and MBIST controller by the JTAG pins in the middle of the south edge,
-and the register port and collector by their east pins.
+insertion delay late.
+
+The units are ordered along the strip by fences in global placement. Left to
+itself the placer pulls the sweep timer to the east end, beside the global
+registers that configure it.
+
+.. list-table:: Strip fences (um from the core's west edge)
+   :header-rows: 1
+
+   * - Fence
+     - Span
+     - Units
+   * - West
+     - 40 to 1,496
+     - ``u_core_reset``, ``u_clock_control``, ``u_sample_dist``,
+       ``u_sweep_timer``, ``u_gate_dist``
+   * - Middle
+     - 1,616 to 3,052
+     - ``u_jtag_tap``, ``u_mbist_ctrl``
+   * - East
+     - 3,172 to 4,628
+     - ``u_port_reset``, ``u_reg_port``, ``u_global_regs``, ``u_collector``
+
+The fences are exclusive, because the placer ignores inclusive ones, and they
+stop 40 um short of the core's edges and 40 um above its lower edge, with
+120 um between each other. That room takes the port buffers and the cells
+outside the units. The fences are removed after global placement
+(``release_fences.tcl``), because the buffers that repair inserts belong to
+no fence and could not be legalised otherwise.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -313,9 +343,8 @@ Constraints
 The constraints are written per level and mode. ``func`` is normal operation,
 ``shift`` runs every clock at 40 ns with ``scan_en`` and ``test_mode`` high,
 and ``bist`` runs the core clock at 7.14 ns with the memory test active. The
-flow reads a fourth file per level, ``LEVEL_flow.sdc``, which is ``func``
-without the case analysis on the test controls, so that repair sees the shift
-paths too.
+flow reads a fourth file per level, ``LEVEL_flow.sdc``, which is ``func`` with
+``scan_en`` left free, so that repair sees the shift paths too.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -376,6 +405,10 @@ Top port budgets
      - clk
      - 3.2
      -
+   * - ``reg_rst_n``
+     - reg_clk
+     - 10
+     -
    * - ``scan_in``, ``scan_en``, ``test_mode`` / ``scan_out``
      - clk
      - 2.0
@@ -431,10 +464,10 @@ delay and every output 4.5 ns of output delay, with minimums of 0.1 ns (the
 fastest clock to output at the fast corner) and 0 ns.
 
 ``rst_n`` is the core reset from the top's synchroniser at the west end of the
-strip, and its release is timed by the recovery checks of every flop in the
-slice. The top's route to slice 3 needs 2.4 ns, so the input delay of
-``rst_n`` is 2.5 ns, which leaves 4.4 ns for the slice's reset tree of about
-4,800 flops.
+strip. The top's route to slice 3 needs 2.4 ns, so the input delay of
+``rst_n`` is 2.5 ns, which leaves 4.4 ns inside the slice. There it reaches
+the two flops of the slice's own reset synchroniser, and in scan, through the
+synchroniser's bypass, every flop of the slice.
 
 Exceptions
 ~~~~~~~~~~
@@ -456,22 +489,32 @@ Every exception has its reason in the SDC beside it.
      - every flop takes its scan input, every gate is open and the resets
        bypass their synchronisers
    * - both, flow only
-     - multicycle of 5 (setup) and 4 (hold) from ``scan_en`` and
-       ``test_mode``
-     - they change only at the 40 ns scan rate, and the flow has no shift
-       mode
+     - ``scan_en`` bounded to 35.7 ns (five core cycles), and ``test_mode``
+       held at 0
+     - ``scan_en`` changes only at the 40 ns scan rate, and the flow has no
+       shift mode. A path delay also overrides the crossing bounds, which a
+       multicycle would not. The reset bypass and open gates of scan stay out
+       of repair.
+   * - top, func and bist
+     - ``rst_n`` bounded to one ``clk`` cycle and ``reg_rst_n`` to one
+       ``reg_clk`` cycle (``set_max_delay -ignore_clock_latency``), hold left
+       out. In shift, both to one scan cycle.
+     - asynchronous assertion, release resampled by a synchroniser in its own
+       domain
    * - top, all
-     - ``rst_n`` and ``reg_rst_n`` bounded to one core cycle
-       (``set_max_delay -ignore_clock_latency``), hold left out
-     - asynchronous assertion, release resampled by a synchroniser
+     - multicycle of 2 (setup) and 1 (hold) from ``jtag_trst_n`` to the
+       falling-edge flops of ``jtag_tck``
+     - ``jtag_tdo`` holds 0 in Test-Logic-Reset, which the TAP leaves only at
+       a rising edge after the release, so the release has a full period to
+       reach it
    * - top, all
-     - ``reg_clk`` to ``clk`` and back bounded to one core cycle, hold left
-       out
+     - ``reg_clk`` to ``clk`` and back bounded to one core cycle (one scan
+       cycle in shift), hold left out
      - four-phase handshake through two-flop synchronisers, data held stable
        by the handshake
    * - top, all
-     - ``jtag_tck`` to ``clk`` and back bounded to one core cycle, hold left
-       out
+     - ``jtag_tck`` to ``clk`` and back bounded to one core cycle (one scan
+       cycle in shift), hold left out
      - MBIST start toggle and status through synchronisers
 
 No clock groups or full false paths are used, because either would remove the
@@ -493,5 +536,24 @@ the first stage of a synchroniser. The RTL ties each scan output low, and the
 script removes that tie and moves the port to the last flop of its chain.
 
 Each slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, all in
-the ``clk`` domain. At the top the 16 slice chains go straight to ports 0 to
-15, and the top's own chains use ports 16 to 19.
+the ``clk`` domain, of about 1,220 flops each. At the top the 16 slice chains
+go straight to ports 0 to 15, and the top's own chains use ports 16 to 19.
+
+.. list-table:: Top chains
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+   * - 16, 17
+     - ``clk``
+     - 386 each
+   * - 18
+     - ``jtag_tck``
+     - 134
+   * - 19
+     - ``reg_clk``
+     - 89
+
+Chain 18 holds the falling-edge ``jtag_tdo`` flop, whose shift into the next
+rising-edge flop has half of the 40 ns scan cycle.

@@ -114,6 +114,39 @@ foreach inst $macros {
     "inside $inside, on grid $on_grid, status [$inst getPlacementStatus]"
 }
 
+# macros clear of each other
+set overlaps 0
+foreach first $macros {
+  foreach second $macros {
+    if { $first eq $second } {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] } {
+      incr overlaps
+    }
+  }
+}
+expect macro_overlaps [expr { $overlaps == 0 }] "[expr { $overlaps / 2 }] overlapping macro pairs"
+
+# supplies
+# Every cell's supply pins must be on the supply nets, and each net must
+# pass the grid check from its pins.
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      incr unconnected
+    }
+  }
+}
+expect supply_pins [expr { $unconnected == 0 }] "$unconnected supply pins on no net"
+foreach net {VDD VSS} {
+  set grid_ok [expr { ![catch { check_power_grid -net $net } message] }]
+  expect "power_grid $net" $grid_ok [expr { $grid_ok ? "connected" : $message }]
+}
+
 # keep-outs
 # Every standard cell must stay clear of each macro's outline grown by its
 # halo, so the pin side of each macro is free for its data registers' wires.
@@ -239,7 +272,25 @@ if { $level eq "aclr_engine" } {
 
 # scan chains
 # Traces each chain from its scan_in port through the SCD pins of scan flops
-# to a scan_out port.
+# to a scan_out port. Repair may have put buffers anywhere on the way, so a
+# net stands for every net behind it through buffers and delay cells.
+proc buffered { net } {
+  set nets [list $net]
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]] } {
+        foreach output [[$iterm getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets } {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 set chains [setting SCAN_CHAINS]
 set traced 0
 set lengths {}
@@ -250,29 +301,31 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set length 0
   set ended 0
-  while { $net ne "NULL" && $length < 100000 } {
+  set visited {}
+  while { $net ne "NULL" && !$ended } {
     set next "NULL"
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getMTerm] getName] eq "SCD" } {
+    foreach candidate [buffered $net] {
+      foreach out_bterm [$candidate getBTerms] {
+        if { [string match scan_out* [$out_bterm getName]] } {
+          set ended 1
+        }
+      }
+      foreach iterm [$candidate getITerms] {
         set flop [$iterm getInst]
-        incr length
-        foreach output [$flop getITerms] {
-          if { [[$output getMTerm] getName] eq "Q" && [$output getNet] ne "NULL" } {
-            set next [$output getNet]
+        if { [[$iterm getMTerm] getName] eq "SCD" && $flop ni $visited } {
+          lappend visited $flop
+          incr length
+          foreach output [$flop getITerms] {
+            if { [[$output getMTerm] getName] eq "Q" && [$output getNet] ne "NULL" } {
+              set next [$output getNet]
+            }
           }
         }
-        break
       }
     }
-    foreach out_bterm [$net getBTerms] {
-      if { [string match scan_out* [$out_bterm getName]] } {
-        set ended 1
-      }
+    if { !$ended } {
+      set net $next
     }
-    if { $ended } {
-      break
-    }
-    set net $next
   }
   if { $ended && $length > 0 } {
     incr traced

@@ -2,7 +2,7 @@ include = "signoff/aclr_engine.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/1_synth.v"
+synth = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/1_2_yosys.v"
 odb = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/6_final.odb"
 gds = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/6_final.gds"
 
@@ -20,6 +20,20 @@ name = "aclr_slice"
 lef = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/aclr_slice.lef"
 gds = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/6_final.gds"
 lib = { slow = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/aclr_slice_slow.lib", fast = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/aclr_slice_fast.lib", typical = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/aclr_slice_typ.lib" }
+
+# drivers and loads
+# Ports inside the chip are driven by a mid-strength buffer and load one
+# cell input and a short route (implementation manual, Drivers and loads).
+[[timing.port]]
+name = ["clk", "reg_clk", "jtag_tck"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[mode]]
 name = "func"
@@ -41,3 +55,6 @@ reason = "asserted asynchronously, released through two-stage reset synchroniser
 
 [power]
 workload = "test=workload"
+# the five taps of each rail on TopMetal2, drawn by supply_taps.tcl
+sources.VDD = [["TopMetal2", 781.4, 1916.3], ["TopMetal2", 2344.3, 1916.3], ["TopMetal2", 3907.2, 1916.3], ["TopMetal2", 1172.2, 36.3], ["TopMetal2", 3516.5, 36.3]]
+sources.VSS = [["TopMetal2", 781.4, 1896.3], ["TopMetal2", 2344.3, 1896.3], ["TopMetal2", 3907.2, 1896.3], ["TopMetal2", 1172.2, 16.3], ["TopMetal2", 3516.5, 16.3]]

@@ -2,7 +2,7 @@ include = "signoff/aclr_slice.limits.toml"
 design = "designs/aclr_slice.json"
 
 [files]
-synth = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/1_synth.v"
+synth = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/1_2_yosys.v"
 odb = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/6_final.odb"
 gds = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/6_final.gds"
 
@@ -14,6 +14,25 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# port budgets
+# Every slice input and output is a register at the pin, so the top's
+# distribution registers and wires get the budgets below (derived in the
+# implementation manual, Slice port budgets).
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 2.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["smp_*", "gate_*", "cfg_*", "trc_*", "bist_*", "scan_*", "test_mode"]
+input_ns = [0.1, 4.5]
 
 [[mode]]
 name = "func"

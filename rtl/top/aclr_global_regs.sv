@@ -165,8 +165,17 @@ module aclr_global_regs (
   end
 
   // measurement commands
-  assign start_command = write && mapped && (register_index == ADDR_CONTROL) && !refused && access_wdata[0];
-  assign abort_command = write && mapped && (register_index == ADDR_CONTROL) && !refused && access_wdata[1] && !access_wdata[0];
+  // The commands leave through registers, because the sweep timer and the
+  // collector sit at the far ends of the strip.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_command <= 1'b0;
+      abort_command <= 1'b0;
+    end else begin
+      start_command <= write && mapped && (register_index == ADDR_CONTROL) && !refused && access_wdata[0];
+      abort_command <= write && mapped && (register_index == ADDR_CONTROL) && !refused && access_wdata[1] && !access_wdata[0];
+    end
+  end
 
   // configuration registers
   always_ff @(posedge clk or negedge rst_n) begin

@@ -134,4 +134,10 @@ module aclr_jtag_tap (
     end
   end
 
+  // This rule backs the two-cycle bound on the release of jtag_trst_n. In
+  // Test-Logic-Reset the falling-edge flop loads the 0 that the reset gives
+  // it, so a late release cannot change what it holds.
+  tdo_reset_rule: assert property (@(negedge jtag_tck)
+    (tap_state == TEST_LOGIC_RESET) |=> (jtag_tdo == 1'b0));
+
 endmodule

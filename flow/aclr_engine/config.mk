@@ -1,0 +1,78 @@
+project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+scripts := $(project)/flow/scripts
+slice := $(project)/build/aclr_slice/results/ihp-sg13g2/aclr_slice/base
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = aclr_engine
+export DESIGN_NICKNAME = aclr_engine
+
+# sources
+# The slice is read as the abstract of its placed layout, so its RTL stays
+# out of synthesis here.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(project)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(project)/rtl/top/*.sv))
+export SDC_FILE = $(project)/constraints/aclr_engine_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# slice abstract and memories
+srams = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(slice)/aclr_slice.lef
+export ADDITIONAL_LIBS = $(slice)/aclr_slice_slow.lib \
+                         $(foreach macro,$(srams),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(slice)/aclr_slice_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(slice)/aclr_slice_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(slice)/aclr_slice_typ.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_SCRIPT = $(scripts)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7140
+export CLOCK_GATE_MIN_FLOPS = 2
+export POST_SYNTH_TCL = $(scripts)/connect_clock_gates.tcl
+
+# floorplan
+# Four slices of 1,144.80 x 1,716.12 um in one row with 29.76 um channels,
+# over a strip of 200.34 um (53 rows) for the top's own logic. Derived in the
+# implementation manual under Top floorplan.
+export DIE_AREA = 0 0 4688.64 1939.14
+export CORE_AREA = 10.08 11.34 4678.56 1927.80
+export STRIP_HEIGHT = 200.34
+export CHANNEL_WIDTH = 29.76
+export MAKE_TRACKS = $(scripts)/make_tracks.tcl
+export FASTROUTE_TCL = $(scripts)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(scripts)/floorplan_top.tcl
+export POST_MACRO_PLACE_TCL = $(scripts)/clock_root_top.tcl
+export PDN_TCL = $(scripts)/pdn_top.tcl
+export POST_PDN_TCL = $(scripts)/supply_taps.tcl
+export MAX_ROUTING_LAYER = TopMetal1
+
+# scan
+export SCAN_CHAINS = 4
+export SCAN_CHAIN_OFFSET = 16
+
+# placement
+# Routability-driven placement inflated the strip's cells by 175 % around the
+# slices' pin rows and then diverged (GPL-0305), so the top places for
+# wire length alone.
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(scripts)/release_fences.tcl
+export POST_DETAIL_PLACE_TCL = $(scripts)/place_repair.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(scripts)/post_cts.tcl
+
+# repair margins
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.05

@@ -1,0 +1,79 @@
+project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+scripts := $(project)/flow/scripts
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = aclr_slice
+export DESIGN_NICKNAME = aclr_slice
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(project)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(project)/rtl/slice/*.sv))
+export SDC_FILE = $(project)/constraints/aclr_slice_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# macros
+srams = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(srams),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(srams),$(PLATFORM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(srams),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# corners
+# The SRAM views are characterised at -55 C, the cells at -40 C. Both are
+# the fast corner of their own view.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(srams),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(srams),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach macro,$(srams),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_SCRIPT = $(scripts)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7140
+export CLOCK_GATE_MIN_FLOPS = 2
+export POST_SYNTH_TCL = $(scripts)/connect_clock_gates.tcl
+
+# floorplan
+# Core of 1,140.00 x 1,708.56 um (2,375 sites by 452 rows), derived in the
+# implementation manual under Slice outline.
+export DIE_AREA = 0 0 1144.80 1716.12
+export CORE_AREA = 2.40 3.78 1142.40 1712.34
+export SOUTH_BAND_HEIGHT = 211.68
+export MACRO_HALO_PINS = 11.34
+export MACRO_HALO_SIDES = 3.84
+export MAKE_TRACKS = $(scripts)/make_tracks.tcl
+export FASTROUTE_TCL = $(scripts)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(scripts)/floorplan_slice.tcl
+export PDN_TCL = $(scripts)/pdn_slice.tcl
+export MAX_ROUTING_LAYER = Metal5
+
+# scan
+export SCAN_CHAINS = 4
+export SCAN_CHAIN_OFFSET = 0
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(scripts)/place_repair.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(scripts)/post_cts.tcl
+
+# repair margins
+# A hold margin of 0.03 ns left nothing at sign-off on this kit.
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+# fill
+# Decap cells break Metal1 spacing (M1.b) beside routed wires, so plain
+# fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

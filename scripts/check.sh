@@ -1,0 +1,88 @@
+#!/usr/bin/env bash
+# The checks that run at every landing: model, bench, coverage and mutants at
+# both levels, and the flow through the slice's placement with its floorplan
+# check and the early sign-off of both levels. Prints one line per check and
+# a closing count, and exits 1 if any check failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/check
+rm -rf "$logs"
+mkdir -p "$logs"
+slice_results=build/aclr_slice/results/ihp-sg13g2/aclr_slice/base
+top_results=build/aclr_engine/results/ihp-sg13g2/aclr_engine/base
+
+# one check
+# Runs a command with its output in a log and records its verdict.
+run() {
+  local name=$1
+  shift
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "pass" > "$logs/$name.verdict"
+  else
+    echo "FAIL" > "$logs/$name.verdict"
+  fi
+  echo "$(cat "$logs/$name.verdict")  $name"
+}
+
+# a check that must fail
+# Passes only when the command exits non-zero and prints the expected text.
+run_fault() {
+  local name=$1 expected=$2
+  shift 2
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "FAIL" > "$logs/$name.verdict"
+  elif grep -q "$expected" "$logs/$name.log"; then
+    echo "pass" > "$logs/$name.verdict"
+  else
+    echo "FAIL" > "$logs/$name.verdict"
+  fi
+  echo "$(cat "$logs/$name.verdict")  $name"
+}
+
+floorplan() {
+  LEVEL=$1 ODB=$2 CONFIG=flow/$1/config.mk LIMITS=signoff/$1.limits.toml PENDING=signoff/pending \
+    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+}
+
+cases_current() {
+  python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases
+}
+
+# model
+run model_tests python3 -m pytest -q model/test_model.py
+run model_cases cases_current
+
+# function at both levels, beside the flow
+function_checks="lock,design,bench,coverage,mutants"
+run slice_function signoff run signoff/aclr_slice.toml --only "$function_checks" -j 4 \
+  --out build/signoff/check_slice &
+run engine_function signoff run signoff/aclr_engine.toml --only "$function_checks" -j 4 \
+  --out build/signoff/check_engine &
+
+# flow through the slice's placement
+if run slice_place make slice-place NUM_CORES=6 && [ "$(cat $logs/slice_place.verdict)" = pass ]; then
+  run slice_floorplan floorplan aclr_slice "$slice_results/3_place.odb"
+  run slice_early signoff run signoff/aclr_slice.toml --early "$slice_results/3_place.odb" -j 4 \
+    --out build/signoff/check_slice_early
+  run floorplan_fault_write env ODB="$slice_results/3_place.odb" ODB_OUT="$logs/floorplan_fault.odb" \
+    openroad -exit -no_init -no_splash scripts/floorplan_fault.tcl
+  run_fault floorplan_fault "MISS  aclr_slice coefficient_macro" floorplan aclr_slice "$logs/floorplan_fault.odb"
+  run top_floorplan_build make slice-abstract top-synth top-floorplan NUM_CORES=6
+  run top_early signoff run signoff/aclr_engine.toml --early "$top_results/2_floorplan.odb" -j 4 \
+    --out build/signoff/check_engine_early
+fi
+wait
+
+# tally
+passed=$(grep -l '^pass' "$logs"/*.verdict | wc -l)
+failed=$(grep -l '^FAIL' "$logs"/*.verdict | wc -l)
+for verdict in "$logs"/*.verdict; do
+  if grep -q '^FAIL' "$verdict"; then
+    name=$(basename "$verdict" .verdict)
+    echo "--- $name"
+    tail -20 "$logs/$name.log"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

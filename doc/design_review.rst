@@ -136,7 +136,9 @@ Second review
      - Coefficient and trace contents are undefined after a core reset, and
        the coefficients must be reloaded (interface, Effect of each reset
        alone).
-     - bench run ``resets`` (reload after the core reset)
+     - bench run ``resets`` (reload after the core reset); the kit's macro
+       models keep their words across a reset, so no simulation shows a
+       damaged word
    * - Slices whose clocks were stopped at different times lost the common
        frame and decimation phase.
      - serious

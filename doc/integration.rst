@@ -10,7 +10,8 @@ specification.
 Hand-off views
 --------------
 
-``make handoff`` writes these views of the routed top into ``build/handoff``.
+These views of the routed top make up the hand-off. They are written from the
+routed database, which is not built yet.
 
 .. list-table::
    :header-rows: 1

@@ -134,9 +134,8 @@ to about 16,384.
 
 The filter has ``N_LANES`` multiply-accumulate lanes. The plan allows 4 to 6
 lanes, chosen to bring a slice nearest 17,500 cells. Four lanes already give
-more than that (see the first synthesis in the run records), so ``N_LANES`` is
-4, and the block schedule below relies on a frame of 64 cycles, which is 16
-samples. Each lane contains two
+more than that, so ``N_LANES`` is 4, and the block schedule below relies on a
+frame of 64 cycles, which is 16 samples. Each lane contains two
 16 x 16 multipliers and two 40-bit accumulators, for I and Q. The filter works
 in blocks of ``T`` cycles. In cycle ``j`` of a block every lane takes the same
 tap ``h[j]``, which is the one read of the coefficient macro in that cycle,
@@ -270,6 +269,44 @@ Constants
    * - Trigger path
      - 4 edges after ``E``
      - gate register opens with a gate delay of 0
+
+Size
+----
+
+The first synthesis of the slice with four lanes gave 38,273 cells without
+buffers and ties, of which 4,625 are flops. The plan's estimate of 17,500
+assumed about 12,000 cells for the filter and 1,800 for the detector. In this
+kit, which has no full-adder cell, each lane takes 4,723 cells, the NCO and
+mixer 5,997, the CIC 5,044 and the detector 5,313, because every adder and
+multiplier is built from two-input gates and every context keeps its own
+22-bit CIC state and 48-bit bin sums. Four lanes is the smallest count the
+plan allows, so the planned size of a slice is corrected to 38,300 cells. The
+top's own logic is about 3,400 cells, against the 9,000 planned. The whole
+design is therefore about 157,000 cells and 16 macros.
+
+.. list-table:: Planned size by unit, from the first synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Channel filter (four lanes and two contexts)
+     - 20,600
+   * - NCO and mixer
+     - 6,000
+   * - CIC
+     - 5,000
+   * - Power detector and integrator
+     - 5,300
+   * - Scheduler, BIST controller, wrappers and pin registers
+     - 1,300
+   * - Slice
+     - 38,300
+   * - Top's own logic
+     - 3,400
+
+The slice outline follows from this count. Its core is a 1.5:1 portrait
+rectangle of 1,140 by 1,709 um at 53% utilisation, and the top die is about
+4.69 by 1.94 mm. The implementation manual derives both.
 
 Clocks, resets and modes
 ------------------------

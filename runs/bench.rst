@@ -1,0 +1,91 @@
+Testbench, coverage and mutants
+===============================
+
+These runs of ``signoff run --only bench,coverage,mutants`` decided changes to
+the RTL or the bench. Each figure is from the run named.
+
+Model latency
+-------------
+
+The first bench run against the RTL matched every bin count and no sum::
+
+    fail run/test=workload: BENCH FAIL beat 0: got ... count 8 sum 00001b91b420,
+    expected ... count 8 sum 00001c81e6eb
+
+The cases had been generated with a placeholder ``LATENCY`` of 160. The RTL
+gives ``L = 121`` (73 cycles to the filter and the filter's 48). With the
+model set to 121 and the cases regenerated, eight of nine runs matched bit
+for bit, and the workload printed 500 filtered samples per kcycle.
+
+Slice status and reset
+----------------------
+
+The ninth run failed on ``SLICE_STATUS``, whose running bits showed the
+started state instead of ``CTX_RUN`` as the interface states. The scheduler
+now reports the running state.
+
+After the slice gained its own reset stage (placement run 1 missed recovery
+by 2.3 ns through the reset tree), register accesses to a stopped slice got no
+acknowledge, because a slice whose clock is stopped never released its reset.
+The clock controller now runs each slice clock for 16 cycles after the core
+reset.
+
+RTL as synthesis reads it
+-------------------------
+
+The mutant check first runs the bench on the RTL as Yosys reads it, with no
+mutant. That run failed twice where the RTL run passed::
+
+    BENCH FAIL CTX_SETTLED is 00000003, running contexts ff
+    BENCH FAIL beat 8: got tid 1 tlast 0 count 28 sum 000000000000,
+    expected tid 1 tlast 0 count 1
+
+The first came from a variable part-select on the left of an assignment in
+the settled-flags poll, which is now written as a loop over the four slices.
+The second was a real fault that zero-initialised simulation hid: the bin
+accumulators had no reset and were not cleared at a measurement start, so a
+bin aborted in mid-sweep, or a context that never started, left its count to
+the next measurement. Both are now cleared. Ten random seeds of ``bins`` and
+``jtag_bist`` with randomised initial state then passed.
+
+Mutants
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, before
+     - Control, before
+     - All, after
+     - Control, after
+   * - aclr_engine
+     - 24 of 30
+     - 18 of 20
+     - 26 of 30
+     - 19 of 20
+   * - aclr_slice
+     - 26 of 30
+     - 16 of 20
+     - 26 of 30
+     - 17 of 20
+
+The bench gained walking-bit read-back of every slice register, a lone
+context in each slice compared across slices, captures of the MBIST register
+right after a start, and coefficient refusal before the first sample. The
+survivors left change nothing that the specification defines at the ports:
+
+* inverted BIST write enables of a delay line, whose extra writes carry the
+  same address and data as the port under test;
+* a register request sent one cycle before a stopped slice's clock runs,
+  which still meets the first gated edge;
+* a trace macro read enable stuck at 1, which costs power only;
+* a shorter clock hold after reset, still longer than the slice needs;
+* BIST compare and March accesses suppressed, which a fault-free macro model
+  cannot show;
+* CIC state writes that settling hides;
+* ``trc_busy`` rising two cycles late, which the drain's own wait covers.
+
+Coverage at the same time was 98.5% of lines and 97.4% of branches at the
+top, and 98.3% and 96.7% at the slice. The engine's mutant figure sits exactly
+at the bar of 26.

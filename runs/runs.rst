@@ -1,0 +1,71 @@
+Runs
+====
+
+Every flow run that decided something, with its record. Slack is at the slow
+corner (setup) and at both corners (hold, slow / fast), from the flow's own
+report at the stage reached. Placement slack uses ideal clocks and estimated
+wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - aclr_slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 38,273 cells, 543,992 um2 of cells
+     - ``synthesis.rst``
+   * - 2
+     - aclr_slice
+     - placement
+     - -4.377
+     - -10,447.6
+     - -0.692 / -0.287
+     - 0
+     - not run
+     - 51.9% of 1.948 mm2
+     - ``placement.rst``, run 1
+   * - 3
+     - aclr_slice
+     - placement
+     - -1.440
+     - -149.7
+     - -0.689 / -0.286
+     - 0
+     - not run
+     - 52.2%
+     - ``placement.rst``, run 2
+   * - 4
+     - aclr_slice
+     - placement
+     - -0.050
+     - -0.133
+     - 0.009 / 0.007
+     - 0
+     - not run
+     - 52.4%
+     - ``placement.rst``, run 3
+   * - 5
+     - aclr_engine
+     - placement
+     - -0.621
+     - -14.95
+     - 0.353 / 0.000
+     - 0
+     - not run
+     - 8.95 mm2 die
+     - ``placement.rst``

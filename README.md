@@ -47,7 +47,10 @@ and mode, and the flow through placement of both levels.
 
 Open: clock trees, routing, fill and GDS of both levels; the whole sign-off
 run; the project's own sign-off scripts (scan shift simulation, four-state
-simulation, flat timing, power ratios); hand-off views; RTL freeze.
+simulation, flat timing, power ratios); hand-off views; RTL freeze. The kit's
+macro models keep their words across a core reset, so no simulation shows a
+word damaged by an asynchronous reset; the specification makes the contents
+undefined and the bench reloads them.
 
 ## Tools
 

@@ -2,7 +2,7 @@ include = "signoff/aclr_engine.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/1_2_yosys.v"
+synth = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/1_synth.v"
 odb = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/6_final.odb"
 gds = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/6_final.gds"
 

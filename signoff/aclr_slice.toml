@@ -2,7 +2,7 @@ include = "signoff/aclr_slice.limits.toml"
 design = "designs/aclr_slice.json"
 
 [files]
-synth = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/1_2_yosys.v"
+synth = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/1_synth.v"
 odb = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/6_final.odb"
 gds = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/6_final.gds"
 

@@ -1,9 +1,13 @@
 include = "signoff/aclr_engine.limits.toml"
 design = "design.json"
 
+# stage = "3_place" judges an earlier database while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/1_synth.v"
-odb = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/6_final.odb"
+odb = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/$stage.odb"
 gds = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/6_final.gds"
 
 [[macro]]
@@ -52,6 +56,16 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "bist"]
 reason = "asserted asynchronously, released through two-stage reset synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_q", "u_reg_port.core_ack_q", "u_reg_port.core_idle_q", "u_mbist_ctrl.request_q", "u_mbist_ctrl.ack_q", "u_mbist_ctrl.ready_q", "u_mbist_ctrl.bist_busy", "u_mbist_ctrl.refused_q", "u_mbist_ctrl.done_flags", "u_mbist_ctrl.fail_flags"]
+reason = "handshake levels and toggles of the register port and the BIST start, and the BIST status flags, which change only while BUSY is set and are read with it (specification, Crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.cross_addr_q", "u_reg_port.cross_we_q", "u_reg_port.cross_wdata_q", "u_reg_port.core_rdata_q", "u_reg_port.core_err_q"]
+reason = "request words and answers held stable by the four-phase handshake and sampled under its synchronised request or acknowledge"
 
 [power]
 workload = "test=workload"

@@ -1,9 +1,13 @@
 include = "signoff/aclr_slice.limits.toml"
 design = "designs/aclr_slice.json"
 
+# stage = "3_place" judges an earlier database while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/1_synth.v"
-odb = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/6_final.odb"
+odb = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/$stage.odb"
 gds = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/6_final.gds"
 
 [[macro]]

@@ -17,3 +17,6 @@ synth-netlists: $(signoff_slice)/1_synth.v $(signoff_top)/1_synth.v
 
 %/1_synth.v: %/1_synth.odb
 	RESULTS=$* openroad -exit -no_init -no_splash scripts/synth_netlist.tcl
+
+# the project's own sign-off scripts
+include scripts/checks_own.mk

@@ -1,0 +1,140 @@
+# own checks
+# STAGE=3_place judges the placed databases, with parasitics estimated from
+# placement and ideal clocks in the flat timing. A fault-* target succeeds
+# only when its check misses the figure that the planted fault breaks.
+
+STAGE ?= 6_final
+own_work := build/work/checks
+own_views := $(own_work)/$(STAGE)
+slice_base := build/aclr_slice/results/ihp-sg13g2/aclr_slice/base
+engine_base := build/aclr_engine/results/ihp-sg13g2/aclr_engine/base
+SLICE_ODB ?= $(slice_base)/$(STAGE).odb
+ENGINE_ODB ?= $(engine_base)/$(STAGE).odb
+check_platform := build/platform/ihp-sg13g2
+check_libs := $(check_platform)/lib
+check_srams := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+stdcell_liberty := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+own_openroad := openroad -exit -no_init -no_splash
+
+# parasitics
+# A routed level is read from the parasitics that sign-off extracted, one
+# file per corner (CORNER stands for its name). A placed level gets one
+# file estimated from placement, which serves every corner.
+ifeq ($(STAGE),3_place)
+SLICE_SPEF ?= $(own_views)/aclr_slice.spef
+ENGINE_SPEF ?= $(own_views)/aclr_engine.spef
+CLOCKS ?= ideal
+else
+SLICE_SPEF ?= build/signoff/aclr_slice/parasitics/CORNER.spef
+ENGINE_SPEF ?= build/signoff/aclr_engine/parasitics/CORNER.spef
+CLOCKS ?= propagated
+endif
+typical_spef = $(subst CORNER,typ_1p20V_25C,$(1))
+slow_spef = $(subst CORNER,slow_1p08V_125C,$(1))
+
+.PHONY: own-checks scan-sim four-state flat-timing level-figures power-ratios gated-flops \
+	fault-scan-sim fault-four-state fault-flat-timing fault-level-figures fault-power-ratios fault-gated-flops
+
+own-checks: scan-sim four-state flat-timing level-figures power-ratios gated-flops
+
+# netlists from the databases
+view_liberty := $(check_libs)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(check_srams),$(check_libs)/$(sram)_typ_1p20V_25C.lib)
+write_views = mkdir -p $(own_views) && \
+	ODB=$(1) NETLIST=$(own_views)/$(2).v PLATFORM_DIR=$(check_platform) \
+	SPEF=$(if $(filter 3_place,$(STAGE)),$(own_views)/$(2).spef) LIBERTY="$(view_liberty) $(3)" \
+	$(own_openroad) scripts/write_netlist.tcl > $(own_views)/$(2).views.log
+
+$(own_views)/aclr_slice.v: $(SLICE_ODB)
+	$(call write_views,$<,aclr_slice,)
+
+$(own_views)/aclr_engine.v: $(ENGINE_ODB)
+	$(call write_views,$<,aclr_engine,$(slice_base)/aclr_slice_typ.lib)
+
+own_netlists := $(own_views)/aclr_slice.v $(own_views)/aclr_engine.v
+
+scan-sim: $(own_netlists)
+	python3 -u scripts/scan_shift.py $(own_netlists) $(own_views)/scan
+
+four-state: $(own_netlists)
+	python3 -u scripts/four_state.py $(own_netlists) $(own_views)/four_state
+
+gated-flops: $(own_netlists)
+	python3 -u scripts/gated_flops.py $(own_netlists) $(stdcell_liberty)
+
+power-ratios: $(own_netlists)
+	python3 -u scripts/power_ratios.py $(own_netlists) $(SLICE_ODB) $(ENGINE_ODB) $(own_views)/power \
+		--slice-spef "$(call typical_spef,$(filter-out $(own_views)/aclr_slice.spef,$(SLICE_SPEF)))" \
+		--engine-spef "$(call typical_spef,$(filter-out $(own_views)/aclr_engine.spef,$(ENGINE_SPEF)))"
+
+# One sta session per mode holds both levels and all three corners.
+flat-timing: $(own_netlists)
+	mkdir -p $(own_views)/timing
+	status=0; for mode in func shift bist; do \
+		MODE=$$mode SLICE_NETLIST=$(own_views)/aclr_slice.v ENGINE_NETLIST=$(own_views)/aclr_engine.v \
+		SLICE_SPEF=$(SLICE_SPEF) ENGINE_SPEF=$(ENGINE_SPEF) PLATFORM_DIR=$(check_platform) \
+		CLOCKS=$(CLOCKS) REPORTS=$(own_views)/timing \
+		sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+level-figures:
+	status=0; \
+	LEVEL=aclr_slice ODB=$(SLICE_ODB) PLATFORM_DIR=$(check_platform) \
+	SPEF="$(call slow_spef,$(filter-out $(own_views)/aclr_slice.spef,$(SLICE_SPEF)))" \
+	LIBERTY="$(check_libs)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(check_srams),$(check_libs)/$(sram)_slow_1p08V_125C.lib)" \
+	$(own_openroad) scripts/level_figures.tcl || status=1; \
+	LEVEL=aclr_engine ODB=$(ENGINE_ODB) PLATFORM_DIR=$(check_platform) \
+	SPEF="$(call slow_spef,$(filter-out $(own_views)/aclr_engine.spef,$(ENGINE_SPEF)))" \
+	LIBERTY="$(check_libs)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(check_srams),$(check_libs)/$(sram)_slow_1p08V_125C.lib) $(slice_base)/aclr_slice_slow.lib" \
+	$(own_openroad) scripts/level_figures.tcl || status=1; \
+	exit $$status
+
+# planted faults
+own_faults := $(own_views)/faults
+
+fault-scan-sim: $(own_netlists)
+	mkdir -p $(own_faults)
+	python3 -u scripts/plant_fault.py cut-chain $(own_views)/aclr_slice.v $(own_faults)/aclr_slice_cut.v
+	python3 -u scripts/scan_shift.py $(own_faults)/aclr_slice_cut.v $(own_views)/aclr_engine.v $(own_faults)/scan \
+		| tee $(own_faults)/scan.log
+	grep -q "^MISS aclr_engine.scan_chain_" $(own_faults)/scan.log
+
+fault-four-state: $(own_netlists)
+	mkdir -p $(own_faults)
+	python3 -u scripts/plant_fault.py unreset-tlast $(own_views)/aclr_engine.v $(own_faults)/aclr_engine_unreset.v
+	python3 -u scripts/four_state.py $(own_views)/aclr_slice.v $(own_faults)/aclr_engine_unreset.v $(own_faults)/four_state \
+		| tee $(own_faults)/four_state.log
+	grep -q "^MISS aclr_engine.four_state_m_axis_tlast" $(own_faults)/four_state.log
+
+fault-gated-flops: $(own_netlists)
+	mkdir -p $(own_faults)
+	python3 -u scripts/plant_fault.py ungated $(own_views)/aclr_slice.v $(own_faults)/aclr_slice_ungated.v
+	python3 -u scripts/gated_flops.py $(own_faults)/aclr_slice_ungated.v $(own_views)/aclr_engine.v $(stdcell_liberty) \
+		| tee $(own_faults)/gated_flops.log
+	grep -q "^MISS aclr_engine.gated_flop_share" $(own_faults)/gated_flops.log
+
+fault-power-ratios: $(own_netlists)
+	mkdir -p $(own_faults)
+	python3 -u scripts/power_ratios.py $(own_netlists) $(SLICE_ODB) $(ENGINE_ODB) $(own_faults)/power \
+		--simulation $(own_views)/power --plant-running-slice \
+		--slice-spef "$(call typical_spef,$(filter-out $(own_views)/aclr_slice.spef,$(SLICE_SPEF)))" \
+		--engine-spef "$(call typical_spef,$(filter-out $(own_views)/aclr_engine.spef,$(ENGINE_SPEF)))" \
+		| tee $(own_faults)/power.log
+	grep -q "^MISS aclr_engine.power_idle_ratio" $(own_faults)/power.log
+
+fault-flat-timing: $(own_netlists)
+	mkdir -p $(own_faults)/timing
+	python3 -u scripts/plant_fault.py heavy-spef $(call slow_spef,$(SLICE_SPEF)) $(own_faults)/aclr_slice_heavy.spef
+	MODE=func SLICE_NETLIST=$(own_views)/aclr_slice.v ENGINE_NETLIST=$(own_views)/aclr_engine.v \
+		SLICE_SPEF=$(own_faults)/aclr_slice_heavy.spef ENGINE_SPEF=$(ENGINE_SPEF) PLATFORM_DIR=$(check_platform) \
+		CLOCKS=$(CLOCKS) REPORTS=$(own_faults)/timing \
+		sta -no_init -no_splash -exit scripts/flat_timing.tcl | tee $(own_faults)/timing.log
+	grep -q "^MISS aclr_engine.flat_setup_func_typ_1p20V_25C" $(own_faults)/timing.log
+
+fault-level-figures:
+	mkdir -p $(own_faults)
+	ODB=$(SLICE_ODB) ODB_OUT=$(own_faults)/aclr_slice_sparse.odb $(own_openroad) scripts/sparse_database.tcl
+	LEVEL=aclr_slice ODB=$(own_faults)/aclr_slice_sparse.odb PLATFORM_DIR=$(check_platform) \
+		SPEF="$(call slow_spef,$(filter-out $(own_views)/aclr_slice.spef,$(SLICE_SPEF)))" \
+		LIBERTY="$(check_libs)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(check_srams),$(check_libs)/$(sram)_slow_1p08V_125C.lib)" \
+		$(own_openroad) scripts/level_figures.tcl | tee $(own_faults)/level_figures.log
+	grep -q "^MISS aclr_slice.utilisation" $(own_faults)/level_figures.log

@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+
+import os
+import subprocess
+import sys
+import time
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist
+import pending
+
+CHAINS = 20
+MARGIN = 256
+PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
+CELL_MODELS = [os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog", name)
+               for name in ("sg13g2_stdcell.v", "sg13g2_udp.v")]
+SRAM_MODELS = [os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog", name + ".v") for name in (
+    "RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")]
+LIBERTY = os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
+
+
+class Level:
+    def __init__(self, module, cells):
+        self.module = module
+        self.cells = cells
+        self.loads = {}
+        for name, (cell, pins) in module.instances.items():
+            for pin, nets in pins.items():
+                if cells.get(cell, {}).get("pins", {}).get(pin) != "output":
+                    for bit, net in enumerate(nets):
+                        self.loads.setdefault(net, []).append((name, pin, bit))
+        for target, source in module.assigns:
+            self.loads.setdefault(source, []).append(("assign", target, 0))
+        self.driven_by = netlist.drivers(module, cells)
+        self.outputs = {port for port, direction in netlist.port_bits(module).items() if direction == "output"}
+
+    def spread(self, net):
+        """The net and every net that buffers (not inverters) copy it to."""
+        found = [net]
+        for current in found:
+            for name, pin, _ in self.loads.get(current, []):
+                if name == "assign":
+                    found.append(pin)
+                    continue
+                cell, pins = self.module.instances[name]
+                through = netlist.buffer_input(cell, self.cells)
+                if through == pin and not netlist.inverts(cell, self.cells):
+                    found.extend(pins[self.output_pin(cell)])
+        return found
+
+    def output_pin(self, cell):
+        return [pin for pin, direction in self.cells[cell]["pins"].items() if direction == "output"][0]
+
+    def inverted_clock(self, name):
+        cell, pins = self.module.instances[name]
+        net = pins[self.cells[cell]["clock"]][0]
+        inversions = 0
+        while net in self.driven_by and self.driven_by[net][0] != "port":
+            source, _ = self.driven_by[net]
+            source_cell, source_pins = self.module.instances[source]
+            if self.cells[source_cell]["gate"]:
+                net = source_pins["CLK"][0]
+                continue
+            through = netlist.buffer_input(source_cell, self.cells)
+            if through is None:
+                break
+            if netlist.inverts(source_cell, self.cells):
+                inversions += 1
+            net = source_pins[through][0]
+        return inversions % 2 == 1
+
+
+def trace(levels, level_name, net, counts):
+    """Follows a chain from a net to an output port; returns the port or None."""
+    level = levels[level_name]
+    for step in range(100000):
+        copies = level.spread(net)
+        following = None
+        for copy in copies:
+            for name, pin, bit in level.loads.get(copy, []):
+                if name == "assign":
+                    continue
+                cell, pins = level.module.instances[name]
+                if pin == "SCD" and level.cells.get(cell, {}).get("flop"):
+                    following = ("flop", name)
+                elif cell in levels and pin == "scan_in":
+                    following = ("block", name, bit)
+        if following is None:
+            for copy in copies:
+                if copy in level.outputs and copy.startswith("scan_out["):
+                    return copy
+            return None
+        if following[0] == "flop":
+            name = following[1]
+            counts["falling" if level.inverted_clock(name) else "rising"] += 1
+            cell, pins = level.module.instances[name]
+            net = pins["Q"][0]
+        else:
+            name, bit = following[1], following[2]
+            cell, pins = level.module.instances[name]
+            inner = trace(levels, cell, "scan_in[%d]" % bit, counts)
+            if inner is None:
+                return None
+            net = pins["scan_out"][int(inner[inner.index("[") + 1:-1])]
+    return None
+
+
+def expected_delays(slice_path, engine_path):
+    cells = netlist.liberty_cells([LIBERTY])
+    levels = {"aclr_slice": Level(netlist.read(slice_path)["aclr_slice"], cells)}
+    levels["aclr_engine"] = Level(netlist.read(engine_path)["aclr_engine"], cells)
+    chains = []
+    for chain in range(CHAINS):
+        counts = {"rising": 0, "falling": 0}
+        end = trace(levels, "aclr_engine", "scan_in[%d]" % chain, counts)
+        chains.append((end, counts))
+    flops = {name: sum(1 for cell, _ in level.module.instances.values() if cells.get(cell, {}).get("flop"))
+             for name, level in levels.items()}
+    copies = sum(1 for cell, _ in levels["aclr_engine"].module.instances.values() if cell == "aclr_slice")
+    return chains, flops["aclr_engine"] + copies * flops["aclr_slice"]
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: scan_shift.py SLICE_NETLIST ENGINE_NETLIST WORK_FOLDER")
+    slice_path, engine_path, work = sys.argv[1:4]
+    os.makedirs(work, exist_ok=True)
+    chains, flops = expected_delays(slice_path, engine_path)
+    longest = max([counts["rising"] for _, counts in chains] + [1])
+    cycles = longest + 2 * MARGIN
+
+    binary = os.path.join(work, "scan_shift.vvp")
+    bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "scan", "scan_shift_tb.sv")
+    started = time.time()
+    build = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", binary, bench,
+                            engine_path, slice_path] + CELL_MODELS + SRAM_MODELS,
+                           capture_output=True, text=True)
+    if build.returncode != 0:
+        print(build.stderr[-2000:])
+        print("FAIL scan shift: the netlists did not compile")
+        return 1
+    try:
+        run = subprocess.run(["vvp", "-n", binary, "+cycles=%d" % cycles], capture_output=True, text=True,
+                             timeout=3600)
+    except subprocess.TimeoutExpired:
+        print("FAIL scan shift: simulation timed out")
+        return 1
+    with open(os.path.join(work, "scan_shift.log"), "w") as handle:
+        handle.write(run.stdout + run.stderr)
+    lines = [line.split()[1:] for line in run.stdout.splitlines() if line.startswith("SHIFT ")]
+    print("info %d cycles of shift simulated in %.0f s" % (len(lines), time.time() - started))
+    if len(lines) != cycles:
+        print("FAIL scan shift: %d of %d cycles in the log" % (len(lines), cycles))
+        return 1
+
+    # A chain passes when its output repeats its input exactly, delayed by
+    # the number of rising-edge flops that the netlist puts on it.
+    figures = []
+    for chain, (end, counts) in enumerate(chains):
+        column = CHAINS - 1 - chain
+        shifted_in = "".join(line[0][column] for line in lines)
+        shifted_out = "".join(line[1][column] for line in lines)
+        tail = shifted_out[-MARGIN:]
+        found = shifted_in.find(tail) if "x" not in tail and "z" not in tail else -1
+        delay = len(shifted_out) - MARGIN - found if found >= 0 else None
+        if delay is not None and shifted_in.find(tail, found + 1) >= 0:
+            delay = None
+        expected = counts["rising"] if end == "scan_out[%d]" % chain else None
+        clean = delay is not None and "x" not in shifted_out[delay:] \
+            and shifted_out[delay:] == shifted_in[:len(shifted_in) - delay]
+        text = "shift delay %s, netlist %s rising-edge and %d falling-edge flops to %s" % (
+            "%d cycles" % delay if delay is not None else "not found", expected if expected is not None else "unknown",
+            counts["falling"], end or "no output")
+        figures.append(("aclr_engine.scan_chain_%d" % chain, clean and delay == expected, text + ", must match"))
+    on_chains = sum(counts["rising"] + counts["falling"] for end, counts in chains if end)
+    figures.append(("aclr_engine.scan_flops_on_chains", on_chains == flops,
+                    "%d of %d flops on a complete chain, must be all" % (on_chains, flops)))
+    return pending.report(figures)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -38,6 +38,12 @@ load_ff = 10
 name = ["smp_*", "gate_*", "cfg_*", "trc_*", "bist_*", "scan_*", "test_mode"]
 input_ns = [0.1, 4.5]
 
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the inferred clock gates' test enables join test_mode after synthesis; the RTL ties scan_out low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aclr_slice_func.sdc"]

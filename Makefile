@@ -8,20 +8,40 @@ build := $(CURDIR)/build
 platform := $(build)/platform/ihp-sg13g2
 sram_views := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 srams := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+slice_results := $(build)/aclr_slice/results/ihp-sg13g2/aclr_slice/base
+SLICE_VIEWS ?= $(build)/aclr_slice/views
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PLATFORM_DIR=$(platform) NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED)
 slice = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/aclr_slice/config.mk WORK_HOME=$(build)/aclr_slice
-top = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/aclr_engine/config.mk WORK_HOME=$(build)/aclr_engine
+top = $(orfs) DESIGN_CONFIG=$(CURDIR)/flow/aclr_engine/config.mk WORK_HOME=$(build)/aclr_engine \
+	SLICE_VIEWS=$(SLICE_VIEWS)
 
-picture = LAYOUT_ODB=$(build)/$(1)/results/ihp-sg13g2/$(1)/base/3_place.odb \
-	LAYOUT_IMAGE=$(CURDIR)/runs/$(1)_place.png QT_QPA_PLATFORM=offscreen \
+picture = LAYOUT_ODB=$(build)/$(1)/results/ihp-sg13g2/$(1)/base/$(2).odb \
+	LAYOUT_IMAGE=$(CURDIR)/runs/$(1)_$(3).png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui $(CURDIR)/flow/scripts/save_layout.tcl
 
-.PHONY: platform place slice-synth slice-floorplan slice-place slice-abstract slice-cts \
-	top-synth top-floorplan top-place top-cts
+# The route report and its excerpts in runs.
+route_report = $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_report.tcl RUN_LOG_NAME_STEM=6_9_report && \
+	for report in summary paths skew; do \
+		cp $(build)/$(2)/reports/ihp-sg13g2/$(2)/base/route_$$report.txt $(CURDIR)/runs/$(2)_route_$$report.txt ; \
+	done
 
+.PHONY: all platform place slice top \
+	slice-synth slice-floorplan slice-place slice-abstract slice-cts slice-grt slice-route \
+	slice-final slice-views \
+	top-synth top-floorplan top-place top-cts top-grt top-route top-final
+
+all: slice top
+
+# make place, which continuous integration runs, places the top against the
+# abstracts of the placed slice.
+place: SLICE_VIEWS = $(slice_results)
 place: slice-place slice-abstract top-place
+
+slice: slice-place slice-cts slice-grt slice-route slice-final slice-views
+
+top: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 
 # platform copy
 # The ORFS platform lacks two of the slice's macros, so a copy with the
@@ -51,17 +71,36 @@ slice-floorplan: platform
 slice-place: platform
 	$(slice) clean_place place
 	$(slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_7_report
-	$(call picture,aclr_slice)
+	$(call picture,aclr_slice,3_place,place)
 
 slice-cts: platform
 	$(slice) clean_cts cts
 
-# One session per corner, because a view written with both corners loaded
+slice-grt: platform
+	$(slice) clean_route grt
+
+slice-route: platform
+	rm -f $(slice_results)/5_2_* $(slice_results)/5_3_* $(slice_results)/5_route.*
+	$(slice) route
+
+slice-final: platform
+	$(slice) clean_finish finish
+	$(call route_report,$(slice),aclr_slice)
+	LAYOUT_ROUTED=1 $(call picture,aclr_slice,6_final,route)
+
+# One session per corner, because a view written with several corners loaded
 # carries the slow clock-to-output into the fast view.
 slice-abstract: platform
 	$(slice) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(slice) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
 	$(slice) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typ
+
+slice-views: platform
+	for corner in slow fast typ; do \
+		$(slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(SLICE_VIEWS) \
+			VIEWS_SDC=$(CURDIR)/constraints/aclr_slice_views.sdc || exit 1 ; \
+	done
 
 # top
 top-synth: platform
@@ -74,10 +113,24 @@ top-floorplan: platform
 top-place: platform
 	$(top) clean_place place
 	$(top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_7_report
-	LAYOUT_STRIP_IMAGE=$(CURDIR)/runs/aclr_engine_strip.png $(call picture,aclr_engine)
+	LAYOUT_STRIP_IMAGE=$(CURDIR)/runs/aclr_engine_strip.png $(call picture,aclr_engine,3_place,place)
 
 top-cts: platform
 	$(top) clean_cts cts
+
+top-grt: platform
+	$(top) clean_route grt
+
+top-route: platform
+	rm -f $(build)/aclr_engine/results/ihp-sg13g2/aclr_engine/base/5_2_* \
+		$(build)/aclr_engine/results/ihp-sg13g2/aclr_engine/base/5_3_* \
+		$(build)/aclr_engine/results/ihp-sg13g2/aclr_engine/base/5_route.*
+	$(top) route
+
+top-final: platform
+	$(top) clean_finish finish
+	$(call route_report,$(top),aclr_engine)
+	LAYOUT_ROUTED=1 $(call picture,aclr_engine,6_final,route)
 
 # project checks and continuous integration
 include checks.mk

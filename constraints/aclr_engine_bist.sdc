@@ -35,10 +35,17 @@ set_output_delay {*}$core -min 0.0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_a
 # scan and test ports
 # These budgets are the project's own. A chain port of a slice passes the
 # top as a wire, and 2.0 ns on each side keeps it inside the slice's 4.5 ns.
-set_input_delay {*}$core -max 2.0 [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*] scan_en test_mode}]
-set_output_delay {*}$core -max 2.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# Chains 0 to 17 shift on clk. Chain 18 shifts on jtag_tck and chain 19 on
+# reg_clk, and their ports are timed with those clocks below.
+set core_chains {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  lappend core_chains "scan_in\[$chain\]"
+}
+set_input_delay {*}$core -max 2.0 [get_ports [concat $core_chains scan_en test_mode]]
+set_input_delay {*}$core -min 0.0 [get_ports [concat $core_chains scan_en test_mode]]
+set core_chains [string map {scan_in scan_out} $core_chains]
+set_output_delay {*}$core -max 2.0 [get_ports $core_chains]
+set_output_delay {*}$core -min 0.0 [get_ports $core_chains]
 
 # register port
 set port [at_mean_arrival reg_clk]
@@ -46,6 +53,10 @@ set_input_delay {*}$port -max 10.0 [get_ports {reg_req reg_we reg_addr[*] reg_wd
 set_input_delay {*}$port -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$port -max 10.0 [get_ports {reg_ack reg_rdata[*] reg_err}]
 set_output_delay {*}$port -min 0.0 [get_ports {reg_ack reg_rdata[*] reg_err}]
+set_input_delay {*}$port -max 2.0 [get_ports {scan_in[19]}]
+set_input_delay {*}$port -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$port -max 2.0 [get_ports {scan_out[19]}]
+set_output_delay {*}$port -min 0.0 [get_ports {scan_out[19]}]
 
 # JTAG
 # jtag_tdo changes on the falling edge of jtag_tck, so its budget counts from
@@ -56,18 +67,25 @@ set_input_delay {*}$tap -max 25.0 [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
 set_input_delay {*}$tap -min 0.0 [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
 set_output_delay {*}$tap -clock_fall -max 25.0 [get_ports jtag_tdo]
 set_output_delay {*}$tap -clock_fall -min 0.0 [get_ports jtag_tdo]
+set_input_delay {*}$tap -max 2.0 [get_ports {scan_in[18]}]
+set_input_delay {*}$tap -min 0.0 [get_ports {scan_in[18]}]
+set_output_delay {*}$tap -max 2.0 [get_ports {scan_out[18]}]
+set_output_delay {*}$tap -min 0.0 [get_ports {scan_out[18]}]
 
 # asynchronous resets
 # rst_n and reg_rst_n are asserted asynchronously and released through
 # synchronisers in their own domains. Their input delays give the port
 # budgets, and each is bounded to one cycle of its own clock from the port,
 # with hold left out, because its release is resampled by the synchroniser.
+# The bound keeps the clock latency, since the input delay counts from a
+# register on the tree, and it ends at registers, because under case
+# analysis the synchroniser's bypass gate would otherwise end it unclocked.
 set_input_delay {*}$core -max 3.2 [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 set_input_delay {*}$port -max 10.0 [get_ports reg_rst_n]
 set_input_delay {*}$port -min 0.0 [get_ports reg_rst_n]
-set_max_delay 7.14 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay 7.14 -from [get_ports rst_n] -to [all_registers]
+set_max_delay 20.0 -from [get_ports reg_rst_n] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # TAP reset release

@@ -2,9 +2,10 @@ Implementation
 ==============
 
 Both levels are built with OpenROAD-flow-scripts on the ihp-sg13g2 platform.
-The slice ``aclr_slice`` is hardened once and its placed layout is abstracted
-into a LEF view and one Liberty view per corner. The top ``aclr_engine`` places
-four copies of that abstract over a strip of its own logic. The project's hook
+The slice ``aclr_slice`` is hardened once, to a routed and filled layout, and
+that layout is abstracted into a LEF view and one Liberty view per corner. The
+top ``aclr_engine`` places four copies of the slice over a strip of its own
+logic. The project's hook
 scripts lie in ``flow/scripts``, each level's settings in
 ``flow/LEVEL/config.mk`` and the constraints in ``constraints``.
 
@@ -26,15 +27,34 @@ database first when it is missing or older than its sources.
      - ``2_floorplan.odb``, with macros, pins, scan flops and power grid
    * - ``make slice-place``
      - ``3_place.odb``, with scan chains, and ``reports/.../place_summary.txt``
-   * - ``make slice-abstract``
-     - ``aclr_slice.lef`` and ``aclr_slice_slow.lib``, ``_fast.lib`` and
-       ``_typ.lib``
    * - ``make slice-cts``
      - ``4_cts.odb``, the clock tree and the repair after it
-   * - ``make top-synth``, ``top-floorplan``, ``top-place``, ``top-cts``
-     - the same stages of ``aclr_engine``
+   * - ``make slice-grt``
+     - ``5_1_grt.odb``, global routes, repair and antenna diodes
+   * - ``make slice-route``
+     - ``5_route.odb``, detailed routes, antenna repair and fill
+   * - ``make slice-final``
+     - ``6_final.odb``, ``.gds``, ``.v``, ``.spef``, and
+       ``reports/.../route_summary.txt``
+   * - ``make slice-views``
+     - ``build/aclr_slice/views``: ``aclr_slice.lef`` and
+       ``aclr_slice_slow.lib``, ``_fast.lib`` and ``_typ.lib`` of the routed
+       slice
+   * - ``make slice-abstract``
+     - the same views of the placed slice, in the results folder
+   * - ``make top-synth`` to ``top-final``
+     - the same stages of ``aclr_engine``, from synthesis to ``6_final``
    * - ``make place``
-     - the slice placed and abstracted, then the top placed
+     - the slice placed and abstracted, then the top placed against that
+       abstract
+   * - ``make``
+     - the slice from placement to its views, then the top from synthesis to
+       ``6_final``
+
+The top reads the slice views from ``SLICE_VIEWS``, which is
+``build/aclr_slice/views`` unless given on the command line. ``make place``
+points it at the abstracts of the placed slice, so that the top can be placed
+before the slice is routed.
 
 The first target also copies the platform to ``build/platform/ihp-sg13g2``
 and adds the kit's views of the three SRAM types, two of which the ORFS
@@ -42,9 +62,9 @@ platform lacks. Every run uses ``NUM_CORES=4`` and ``OR_SEED=17`` unless they
 are given on the command line.
 
 The placement targets also write the placement report and a picture of the
-placed layout into ``runs``. The timing views of the slice are written from
-``3_place`` in one session per corner. A session with both corners loaded gives the fast view the slow
-corner's clock-to-output delays.
+placed layout into ``runs``, and the final targets a picture of the routed
+layout and excerpts of the route report (``LEVEL_route_summary.txt``,
+``_paths.txt`` and ``_skew.txt``).
 
 Synthesis
 ---------
@@ -323,6 +343,12 @@ upright. ``fastroute.tcl`` leaves 65 % of Metal2, 50 % of Metal3 and 15 % of
 the layers above free in global routing, because crowding on Metal2 slows
 detailed routing most.
 
+The top has few cells, and its strip carries every slice's trace and read
+data east to the collector. With the slice's adjustments global routing there
+still overflowed under slices 2 and 3 after 60 rounds, so before global
+routing ``global_route_top.tcl`` lowers them to 30 % of Metal2, 25 % of Metal3
+and 10 % above.
+
 Clocking
 --------
 
@@ -336,6 +362,168 @@ the trunk every 100 um (``CTS_BUF_DISTANCE``). Timing repair after the tree is
 done by ``post_cts.tcl`` (with ``SKIP_CTS_REPAIR_TIMING``): it sets
 ``clock_tree_built``, reads the constraints again so that every port budget
 refers to the mean clock arrival of the built tree, repairs and legalises.
+Hold is repaired to a margin of 0.05 ns (``HOLD_SLACK_MARGIN``) and setup to
+0.05 ns, at both corners.
+
+The flow constraints hold ``test_mode`` at 0, and repair leaves a net under
+case analysis alone. ``test_mode`` reaches the test enable of every clock gate
+and the bypass of each reset synchroniser, several hundred pins in the slice,
+so ``post_cts.tcl`` lifts the case for one ``repair_design`` before the timing
+repair. Without it the net had 8 ns of slew.
+
+Slice clock tree
+~~~~~~~~~~~~~~~~
+
+The tree is ORFS's own, built from the clock pin on the south edge. The
+builder treats each inferred clock gate as the root of a subtree and then
+balances the subtrees against each other with delay buffers. In the routed
+slice it has 1,514 ``sg13g2_buf_16`` and 115 delay buffers.
+
+.. list-table:: Register clock latency of the routed slice (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Shortest
+     - Mean
+     - Longest
+   * - slow
+     - 1.99
+     - 2.21
+     - 2.44
+   * - fast
+     - 0.88
+     - 1.01
+     - 1.16
+
+The SRAMs are clocked later than the registers, up to 1.21 ns at the fast
+corner, because the builder balances them with a chain of delay buffers.
+``report_clock_skew`` gives 1.33 ns of setup skew, measured from a clock gate
+(which the builder places early on purpose) to a register, and is not a
+measure of the registers' spread.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's clock has two kinds of load: the top's own registers, which the tree
+builder reaches through the gates of its units, and the four slice clocks. Each
+slice clock passes one gate of ``u_clock_control`` beside the clock port
+(``clock_root_top.tcl`` fixes the gates there, with the register that drives
+each enable beside it) and then runs up to 3.8 mm along the strip to the
+slice's clock pin. The builder skips a net with one sink, so the slice clocks
+are built by the project's scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Action
+   * - Trunks
+     - ``slice_trunks.tcl`` (``PRE_CTS_TCL``)
+     - one ``sg13g2_buf_16`` every 400 um from each gate east along its row and
+       then north to the clock pin, kept from repair (``set_dont_touch``)
+   * - Gates off the tree
+     - ``slice_trunks.tcl``
+     - the slice gates' clock pins leave the clock net while the builder runs,
+       so that they are not put at its leaves
+   * - Tree
+     - ORFS
+     - the top's own registers, from the clock port
+   * - Balance
+     - ``clock_balance_top.tcl`` (``POST_CTS_TCL``)
+     - the gates join the port again, and delay cells are added beside the
+       port ahead of each slice gate and ahead of the top's tree until every
+       group is within 40 ps of the latest, at the slow corner
+   * - Repair
+     - ``post_cts.tcl``
+     - as in the slice
+
+A slice's registers see the clock at its pin plus the slice's own tree. The
+slice view gives that tree as its shortest and longest path
+(``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin, 1.84
+and 2.30 ns at the slow corner), and the balance takes their mean, 2.07 ns, as
+the slice's latency. The registers' own mean is 2.21 ns, so the slices'
+registers see the clock about 0.14 ns later than the balance assumes. The
+top's latency is the mean arrival at its own registers, as the port budgets
+use it.
+
+.. list-table:: Slow-corner latency of each group at the top (ns)
+   :header-rows: 1
+
+   * - Group
+     - Trunk buffers
+     - Before balance
+     - Delay cells
+     - After balance
+   * - Top's registers
+     -
+     - 4.56
+     - 1 ``sg13g2_buf_1``
+     - 4.70
+   * - ``u_slice0``
+     - 1
+     - 3.00
+     - 2 ``sg13g2_dlygate4sd3_1``, 6 ``sg13g2_buf_1``
+     - 4.66
+   * - ``u_slice1``
+     - 4
+     - 3.59
+     - 1 ``sg13g2_dlygate4sd3_1``, 5 ``sg13g2_buf_1``
+     - 4.59
+   * - ``u_slice2``
+     - 7
+     - 4.10
+     - 1 ``sg13g2_dlygate4sd3_1``
+     - 4.68
+   * - ``u_slice3``
+     - 10
+     - 4.62
+     -
+     - 4.61
+
+The top's own tree spans the 4.6 mm strip from a port at its west end, which
+gives it 4.6 ns of insertion delay, and slice 3's trunk and tree come to
+about the same. The enable registers of the slice gates stay on the top's
+tree, so an enable leaves its register one top insertion delay after the
+gate's own clock edge and has the rest of the cycle to reach the gate beside
+it.
+
+The trunk buffers are marked dont_touch, which ``global_connect`` also
+honours, so ``trunk_supplies.tcl`` (``PRE_DETAIL_ROUTE_TCL``) releases them
+while it connects their supply pins.
+
+Routing
+-------
+
+Global routing repairs slew, capacitance and timing on the routes' parasitics
+and then adds antenna diodes where the routes break the kit's ratios. The
+detailed router runs with ``OR_SEED=17``, repairs antennas again and
+reroutes, and the remaining rows are filled with ``sg13g2_fill_1`` to
+``sg13g2_fill_8`` only (``FILL_CELLS``). Decap cells next to routed wires break
+the kit's Metal1 spacing rule (M1.b).
+
+The slice's abstract has no antenna values, so at the top the router cannot
+see that a net ends on a gate inside a slice, or that a slice output charges
+the gates it drives. Before global routing ``global_route_top.tcl``
+(``PRE_GLOBAL_ROUTE_TCL``) puts an ``sg13g2_antennanp`` two rows below each
+slice input pin and beside each gate that a slice output drives, connects the
+supplies and legalises.
+
+Slice views
+-----------
+
+``make slice-views`` writes the views of the routed slice from
+``6_final.odb`` and its extracted parasitics (``write_views.tcl``), one session
+per corner with only that corner's Liberty loaded. With several corners loaded
+the fast view gets the slow clock-to-output, which hides hold misses at the
+top. The views are written from ``aclr_slice_views.sdc``, which has the clock,
+its propagation, the derates and ``test_mode`` held at 0, and no driving cell
+or load. ``write_timing_model`` counts the clock port's driving cell into
+every arc, and at the top the real drivers are timed. Each view carries the slice's clock
+latency as the shortest and longest clock tree path of ``clk``, which the top's
+balance reads. The LEF is written with every occupied layer blocked over the
+whole slice (``-bloat_occupied_layers``), Metal1 to TopMetal1, so no signal of
+the top crosses a slice.
 
 Constraints
 -----------

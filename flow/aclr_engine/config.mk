@@ -1,21 +1,25 @@
 project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 scripts := $(project)/flow/scripts
-slice := $(project)/build/aclr_slice/results/ihp-sg13g2/aclr_slice/base
+
+# slice views
+# The top reads the views of the routed slice (make slice-views). make place
+# sets SLICE_VIEWS to the abstracts of the placed slice instead.
+export SLICE_VIEWS ?= $(project)/build/aclr_slice/views
+slice := $(SLICE_VIEWS)
 
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = aclr_engine
 export DESIGN_NICKNAME = aclr_engine
 
 # sources
-# The slice is read as the abstract of its placed layout, so its RTL stays
-# out of synthesis here.
+# The slice is read as its views, so its RTL stays out of synthesis here.
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard $(project)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(project)/rtl/top/*.sv))
 export SDC_FILE = $(project)/constraints/aclr_engine_flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
-# slice abstract and memories
+# slice views and memories
 srams = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(slice)/aclr_slice.lef
 export ADDITIONAL_LIBS = $(slice)/aclr_slice_slow.lib \
@@ -70,9 +74,19 @@ export POST_DETAIL_PLACE_TCL = $(scripts)/place_repair.tcl
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(scripts)/slice_trunks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(scripts)/post_cts.tcl
+export POST_CTS_TCL = $(scripts)/clock_balance_top.tcl
 
 # repair margins
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(scripts)/global_route_top.tcl
+export PRE_DETAIL_ROUTE_TCL = $(scripts)/trunk_supplies.tcl
+
+# fill
+# Decap cells break Metal1 spacing (M1.b) beside routed wires, so plain
+# fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

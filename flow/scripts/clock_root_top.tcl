@@ -25,8 +25,9 @@ proc fix_cell { inst x y } {
 }
 
 # The gates that stop each slice's clock sit beside the clock port, each with
-# the register that drives its enable, so that the enable path does not pay
-# the top tree's insertion delay.
+# the register that drives its enable, so that the enable path is a short
+# one. The register resets to 1 and reaches the gate through an inverter,
+# which is traced back.
 set gates {}
 foreach inst [$block getInsts] {
   if { [string match u_clock_control/* [$inst getName]]
@@ -39,6 +40,10 @@ set y [expr { $core_bottom + 20 * $row_height }]
 foreach gate $gates {
   fix_cell $gate [expr { $core_left + 4.8 }] $y
   set enable [[[$gate findITerm GATE] getNet] getFirstOutput]
+  while { $enable ne "NULL" && [[$enable getInst] findITerm A] ne "NULL"
+          && [llength [[[$enable getInst] getMaster] getMTerms]] == 4 } {
+    set enable [[[[$enable getInst] findITerm A] getNet] getFirstOutput]
+  }
   if { $enable ne "NULL" && [[[$enable getInst] getMaster] isSequential] } {
     fix_cell [$enable getInst] [expr { $core_left + 14.4 }] $y
   }

@@ -1,6 +1,6 @@
 read_db $::env(LAYOUT_ODB)
 
-# placed view
+# full view
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
@@ -10,6 +10,11 @@ gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+if { [info exists ::env(LAYOUT_ROUTED)] } {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Misc/Instances/Names" visible false
+}
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list [expr { [$die xMin] / $dbu }] [expr { [$die yMin] / $dbu }] \

@@ -69,3 +69,43 @@ wires.
      - not run
      - 8.95 mm2 die
      - ``placement.rst``
+   * - 6
+     - aclr_slice
+     - GDS, ORFS extraction
+     - +0.072
+     - 0
+     - -0.007 / -0.054
+     - 0
+     - 0
+     - 788,912 um2 of cells
+     - ``routing.rst``, slice run 2
+   * - 7
+     - aclr_slice
+     - whole sign-off
+     - -0.234
+     - -3.0
+     - -0.058 (fast)
+     - 0
+     - 0 (KLayout deck)
+     - 1.948 mm2 core
+     - ``signoff_slice.rst``
+   * - 8
+     - aclr_engine
+     - global route
+     - +0.108
+     - 0
+     - 0.013
+     - 0
+     - not run
+     - 138,317 um2 of cells
+     - ``routing.rst``, top run 1
+   * - 9
+     - aclr_engine
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 168 markers
+     -
+     - ``routing.rst``, top run 1

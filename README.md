@@ -11,43 +11,49 @@ times, under the top `aclr_engine`, which holds sample and gate distribution,
 the sweep-gate timer, the slice clock gates, the register port, the result
 collector, the JTAG TAP and the memory BIST controller.
 
-<img src="runs/aclr_slice_place.png" width="240" alt="placed aclr_slice">
+<img src="runs/aclr_slice_route.png" width="240" alt="routed aclr_slice">
 
-The placed slice: coefficient and delay-line macros along the north edge, the
+The routed slice: coefficient and delay-line macros along the north edge, the
 filter band below them, the mirrored delay line and the trace macro back to
 back on the east side, and the south band with the slice pins.
 
 ## Status
 
-This is not signed off. Both levels are synthesised and placed at 7.14 ns.
-Clock trees, routing, GDS and a whole sign-off run are the next work.
+This is not signed off. The slice is routed to GDS and has had one whole
+sign-off run (23 checks passed, 6 failed). The top is placed and globally
+routed against the routed slice's views, and its detailed routing stopped at
+168 markers in one patch of the strip, so it has no GDS and no sign-off run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 7.14 ns, slack >= 0 | slice -0.050 ns, top -0.621 ns at placement, ideal clocks | runs 4 and 5 (`runs/runs.rst`) |
-| Hold, fast corner | >= 0 | slice 0.007 ns, top 0.000 ns at placement | runs 4 and 5 |
-| Slice outline | 1.5:1 at 53% | 1,140 x 1,709 um core (1.499), 52.4% placed | run 4 |
+| Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice -0.234 ns (sign-off); top +0.108 ns at global route | `runs/signoff_slice.rst`, `runs/routing.rst` |
+| Hold, fast corner | slack >= 0 | slice -0.058 ns (sign-off); top +0.013 ns at global route | same |
+| Slice outline | 1.5:1 at 53% | 1,140 x 1,709 um core (1.499), 52.4% placed | `runs/placement.rst` |
 | Channels between slices | <= 30 um | 29.76 um | `flow/aclr_engine/config.mk` |
 | Filtered samples per kcycle (full load) | >= 499 | 500.00 | bench run `workload` |
-| Flops behind clock gates | >= 92% | 96.4% over the design, at synthesis | `doc/implementation.rst`, Clocking |
+| Flops behind clock gates | >= 92% | 94.1%, counting only gates inside the slices | `runs/own_checks.rst` |
 | No SRAM enabled without an access | none | wrapper assertions hold in all nine bench runs | bench |
-| Slice size | 17,500 cells (estimate) | 38,273 cells; planned size corrected | `runs/synthesis.rst` |
+| Idle power / full load | <= 15% | 9.1% on placed netlists, estimate | `runs/own_checks.rst` |
+| Partial load / full load | <= 40% | 31.7% on placed netlists, estimate | `runs/own_checks.rst` |
+| Static IR drop per level at full load | <= 0.8% | slice 0.26% (VDD), 0.16% (VSS); top not measured | `runs/signoff_slice.rst` |
+| Slice DRC and LVS | clean | clean (kit decks) | `runs/signoff_slice.rst` |
+| Slice size | 17,500 cells (estimate) | 38,273 cells at synthesis; planned size corrected | `runs/synthesis.rst` |
 | Top's own size | 9,000 cells (estimate) | about 3,400 cells | `runs/placement.rst` |
-| Idle power / full load | <= 15% | not measured yet | needs the routed design |
-| Partial load / full load | <= 40% | not measured yet | needs the routed design |
-| Static IR drop per level | <= 0.8% at full load | not measured yet | needs the routed design |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 26 / 19, slice 26 / 17 | `runs/bench.rst` |
 | Coverage (lines / branches) | 90% / 90% | top 98.5% / 97.4%, slice 98.3% / 96.7% | `runs/bench.rst` |
 
-The figures come from commit `d132869` and the runs recorded in `runs/`.
+The slice figures come from commit `cef882c`; the run records in `runs/` name
+the state each other figure was measured on. `signoff/pending` lists every
+open miss with its figure.
 
 Closed: the specification and review table, the reference model, the whole
 RTL of both levels, the testbench with its vector cases, constraints by level
-and mode, and the flow through placement of both levels.
+and mode, the flow of both levels through placement, the slice's clock tree,
+routing, fill, GDS and views, and the project's own sign-off scripts.
 
-Open: clock trees, routing, fill and GDS of both levels; the whole sign-off
-run; the project's own sign-off scripts (scan shift simulation, four-state
-simulation, flat timing, power ratios); hand-off views; RTL freeze. The kit's
+Open: the slice's setup, hold, clock-slew and electrical misses and its
+sign-off record; the top's detailed routing, GDS and whole sign-off; flat
+timing and power ratios on routed data; hand-off views; RTL freeze. The kit's
 macro models keep their words across a core reset, so no simulation shows a
 word damaged by an asynchronous reset; the specification makes the contents
 undefined and the bench reloads them.
@@ -65,8 +71,11 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 |---|---|
 | `make check` | the landing checks: model tests and cases, bench, coverage and mutants at both levels, the slice's flow through placement with the floorplan check, and the early sign-off of both levels |
 | `make place` | synthesis and placement of the slice, its timing views, then the top |
+| `make slice`, `make top` | each level from placement through clock tree, routing, fill and GDS; the slice also writes its views |
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-abstract` | one stage of the slice, from the saved database of the stage before |
-| `make top-synth`, `top-floorplan`, `top-place` | one stage of the top |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-views` | the slice's later stages |
+| `make top-synth` to `top-final` | one stage of the top, in the same order |
+| `make scan-sim`, `four-state`, `flat-timing`, `level-figures`, `power-ratios`, `gated-flops` | the project's own sign-off scripts, each with a `fault-` target that plants a fault it must catch |
 | `make cases` | the vector cases from the reference model |
 | `signoff run signoff/aclr_slice.toml` | the slice's sign-off (then `signoff/aclr_engine.toml`) |
 

@@ -53,22 +53,25 @@ cases_current() {
 run model_tests python3 -m pytest -q model/test_model.py
 run model_cases cases_current
 
-# function at both levels, beside the flow
+# function at both levels
+# The mutant check proves some mutants equivalent within a time limit, so it
+# runs on its own rather than beside the flow, which would slow the proofs.
 function_checks="lock,design,bench,coverage,mutants"
-run slice_function signoff run signoff/aclr_slice.toml --only "$function_checks" -j 4 \
+run slice_function signoff run signoff/aclr_slice.toml --only "$function_checks" -j 7 \
   --out build/signoff/check_slice &
-run engine_function signoff run signoff/aclr_engine.toml --only "$function_checks" -j 4 \
+run engine_function signoff run signoff/aclr_engine.toml --only "$function_checks" -j 7 \
   --out build/signoff/check_engine &
+wait
 
 # flow through the slice's placement
-if run slice_place make slice-place NUM_CORES=6 && [ "$(cat $logs/slice_place.verdict)" = pass ]; then
+if run slice_place make slice-place NUM_CORES=12 && [ "$(cat $logs/slice_place.verdict)" = pass ]; then
   run slice_floorplan floorplan aclr_slice "$slice_results/3_place.odb"
   run slice_early signoff run signoff/aclr_slice.toml --early "$slice_results/3_place.odb" -j 4 \
     --out build/signoff/check_slice_early
   run floorplan_fault_write env ODB="$slice_results/3_place.odb" ODB_OUT="$logs/floorplan_fault.odb" \
     openroad -exit -no_init -no_splash scripts/floorplan_fault.tcl
   run_fault floorplan_fault "MISS  aclr_slice coefficient_macro" floorplan aclr_slice "$logs/floorplan_fault.odb"
-  run top_floorplan_build make slice-abstract top-synth top-floorplan NUM_CORES=6 \
+  run top_floorplan_build make slice-abstract top-synth top-floorplan NUM_CORES=12 \
     SLICE_VIEWS="$PWD/$slice_results"
   run top_early signoff run signoff/aclr_engine.toml --early "$top_results/2_floorplan.odb" -j 4 \
     --out build/signoff/check_engine_early

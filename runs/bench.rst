@@ -89,3 +89,11 @@ survivors left change nothing that the specification defines at the ports:
 Coverage at the same time was 98.5% of lines and 97.4% of branches at the
 top, and 98.3% and 96.7% at the slice. The engine's mutant figure sits exactly
 at the bar of 26.
+
+A later landing check ran the engine's mutants beside the slice's placement
+and caught 25 of 30, with no mutant proved equivalent. The RTL and bench were
+those of the run that caught 26. One survivor there was a lost reset of a
+collar's ``bist_mode``, which the register reloads on the first clock of the
+reset, so only a proof can clear it, and the proof had not finished within
+its time under that load. The landing checks now run the mutants before the
+flow.

@@ -92,8 +92,8 @@ at the bar of 26.
 
 A later landing check ran the engine's mutants beside the slice's placement
 and caught 25 of 30, with no mutant proved equivalent. The RTL and bench were
-those of the run that caught 26. One survivor there was a lost reset of a
-collar's ``bist_mode``, which the register reloads on the first clock of the
-reset, so only a proof can clear it, and the proof had not finished within
-its time under that load. The landing checks now run the mutants before the
-flow.
+those of the run that caught 26. The new survivor was a lost reset of a
+collar's ``bist_mode`` (mutant 27). The earlier run had set it aside by rule,
+because it changes only a macro's pins while the macro is idle, and under the
+flow's load that analysis did not finish. The landing checks now run the
+mutants before the flow.

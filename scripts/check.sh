@@ -53,9 +53,7 @@ cases_current() {
 run model_tests python3 -m pytest -q model/test_model.py
 run model_cases cases_current
 
-# function at both levels
-# The mutant check sets some mutants aside by an analysis with a time limit,
-# so it runs on its own rather than beside the flow, which would slow it.
+# function at both levels, ahead of the flow
 function_checks="lock,design,bench,coverage,mutants"
 run slice_function signoff run signoff/aclr_slice.toml --only "$function_checks" -j 7 \
   --out build/signoff/check_slice &

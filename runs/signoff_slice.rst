@@ -58,12 +58,19 @@ Open misses
      - slew up to 3.37 ns, load up to 369 fF
      - BIST controller nets that fan out to all four collars; ``scan_in[3:0]``
        reach their first flop with no port buffer
+   * - utilisation (own target)
+     - 56.6% of the core, against 53%
+     - the outline was sized for 18% growth of the synthesised area through
+       scan, tree and repair; the routed slice has 788,912 um2 of cells
+       against 543,992 um2 at synthesis, 45% more, of which 12% came after
+       placement (tree, hold buffers, antenna diodes)
    * - record
      - no row
      - ``runs/signoff.csv`` is written only by a whole run with ``--record``
 
-The fixes are a pipeline stage in the detector's bin sum (an RTL change, so
-the slice is run again from synthesis), a setup margin of about 0.35 ns and a
+The fixes are a larger outline sized from this run's growth (about 2.08 mm2
+of core for 53%), a pipeline stage in the detector's bin sum (an RTL change,
+so the slice is run again from synthesis), a setup margin of about 0.35 ns and a
 hold margin of about 0.15 ns in the tree's repair, slew and load margins for
 ``repair_design``, and port buffers on the scan inputs when the chains are
 stitched. None was run yet.

@@ -28,7 +28,7 @@ routed against the routed slice's views, and its detailed routing stopped at
 |---|---|---|---|
 | Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice -0.234 ns (sign-off); top +0.108 ns at global route | `runs/signoff_slice.rst`, `runs/routing.rst` |
 | Hold, fast corner | slack >= 0 | slice -0.058 ns (sign-off); top +0.013 ns at global route | same |
-| Slice outline | 1.5:1 at 53% | 1,140 x 1,709 um core (1.499), 52.4% placed | `runs/placement.rst` |
+| Slice outline | 1.5:1 at 53% | 1,140 x 1,709 um core (1.499); 52.4% placed, 56.6% routed (missed) | `runs/placement.rst`, `runs/signoff_slice.rst` |
 | Channels between slices | <= 30 um | 29.76 um | `flow/aclr_engine/config.mk` |
 | Filtered samples per kcycle (full load) | >= 499 | 500.00 | bench run `workload` |
 | Flops behind clock gates | >= 92% | 94.1%, counting only gates inside the slices | `runs/own_checks.rst` |
@@ -51,8 +51,8 @@ RTL of both levels, the testbench with its vector cases, constraints by level
 and mode, the flow of both levels through placement, the slice's clock tree,
 routing, fill, GDS and views, and the project's own sign-off scripts.
 
-Open: the slice's setup, hold, clock-slew and electrical misses and its
-sign-off record; the top's detailed routing, GDS and whole sign-off; flat
+Open: the slice's utilisation of 56.6% against 53%, its setup, hold,
+clock-slew and electrical misses and its sign-off record; the top's detailed routing, GDS and whole sign-off; flat
 timing and power ratios on routed data; hand-off views; RTL freeze. The kit's
 macro models keep their words across a core reset, so no simulation shows a
 word damaged by an asynchronous reset; the specification makes the contents

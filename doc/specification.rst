@@ -305,8 +305,8 @@ design is therefore about 157,000 cells and 16 macros.
      - 3,400
 
 The slice outline follows from this count. Its core is a 1.5:1 portrait
-rectangle of 1,140 by 1,709 um at 53% utilisation, and the top die is about
-4.69 by 1.94 mm. The implementation manual derives both.
+rectangle of 1,140 by 1,709 um, sized for 53% utilisation, and the top die is
+about 4.69 by 1.94 mm. The implementation manual derives both.
 
 Clocks, resets and modes
 ------------------------

@@ -30,7 +30,7 @@ route_report = $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_report.tcl RUN_L
 .PHONY: all platform place slice top \
 	slice-synth slice-floorplan slice-place slice-abstract slice-cts slice-grt slice-route \
 	slice-final slice-views \
-	top-synth top-floorplan top-place top-cts top-grt top-route top-final
+	top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views handoff
 
 all: slice top
 
@@ -41,7 +41,7 @@ place: slice-place slice-abstract top-place
 
 slice: slice-place slice-cts slice-grt slice-route slice-final slice-views
 
-top: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+top: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views
 
 # platform copy
 # The ORFS platform lacks two of the slice's macros, so a copy with the
@@ -131,6 +131,34 @@ top-final: platform
 	$(top) clean_finish finish
 	$(call route_report,$(top),aclr_engine)
 	LAYOUT_ROUTED=1 $(call picture,aclr_engine,6_final,route)
+
+top-views: platform
+	for corner in slow fast typ; do \
+		$(top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(build)/aclr_engine/views \
+			VIEWS_SDC=$(CURDIR)/constraints/aclr_engine_views.sdc || exit 1 ; \
+	done
+
+# hand-off views
+# GDS, abstract LEF, Liberty at three corners, netlist, parasitics and the
+# constraints of each mode, for each level, from its last flow run.
+handoff_dir := $(build)/handoff
+handoff:
+	rm -rf $(handoff_dir)
+	set -e; for level in aclr_slice aclr_engine; do \
+		results=$(build)/$$level/results/ihp-sg13g2/$$level/base ; \
+		views=$(build)/$$level/views ; \
+		mkdir -p $(handoff_dir)/$$level ; \
+		cp $$results/6_final.gds $(handoff_dir)/$$level/$$level.gds ; \
+		cp $$results/6_final.v $(handoff_dir)/$$level/$$level.v ; \
+		cp $$results/6_final.spef $(handoff_dir)/$$level/$$level.spef ; \
+		cp $$views/$$level.lef $$views/$${level}_slow.lib $$views/$${level}_fast.lib \
+			$$views/$${level}_typ.lib $(handoff_dir)/$$level/ ; \
+		for mode in func shift bist; do \
+			cp constraints/$${level}_$$mode.sdc $(handoff_dir)/$$level/ ; \
+		done ; \
+	done
+	ls -l $(handoff_dir)/*
 
 # project checks and continuous integration
 include checks.mk

@@ -20,3 +20,21 @@ synth-netlists: $(signoff_slice)/1_synth.v $(signoff_top)/1_synth.v
 
 # the project's own sign-off scripts
 include scripts/checks_own.mk
+
+# full sign-off
+# Rebuilds both levels to GDS and the hand-off views, runs the whole sign-off
+# of each level with --record, then the project's own checks on the routed
+# data and their planted faults. Every step runs, and the target fails if any
+# of them failed.
+.PHONY: signoff own-faults
+own-faults: fault-scan-sim fault-four-state fault-flat-timing fault-level-figures \
+	fault-power-ratios fault-gated-flops
+
+signoff:
+	$(MAKE) slice-synth slice top handoff synth-netlists
+	status=0; \
+	signoff run signoff/aclr_slice.toml --record -j 4 || status=1; \
+	signoff run signoff/aclr_engine.toml --record -j 4 || status=1; \
+	$(MAKE) -k own-checks STAGE=6_final || status=1; \
+	$(MAKE) -k own-faults STAGE=6_final || status=1; \
+	exit $$status

@@ -104,26 +104,27 @@ clock tree and timing repair.
    * - Cells at first synthesis
      - 543,992
      - 38,273 cells without buffers and ties, 4,625 of them flops
-   * - Scan
-     - 67,000
-     - each flop grows from 49.0 um2 to 63.5 um2 (``sg13g2_sdfrbpq_1``)
-   * - Clock tree, repair and rebuffering
-     - 110,000
-     - 18 % of the cells with scan
+   * - Scan, clock tree, repair, hold buffers and diodes
+     - 266,000
+     - 49 % of the synthesised area, the growth measured on the first routed
+       slice (788,912 um2 of cells) with room for the larger repair margins
+       below
    * - Cells at the end
-     - 721,000
+     - 810,000
      -
    * - Macros
      - 313,841
      - one 256x16, two 256x32 two-port, one 256x64
    * - Core
-     - 1,953,000
-     - (721,000 + 313,841) / 0.53
+     - 2,120,000
+     - (810,000 + 313,841) / 0.53
 
-A core of 1,141 by 1,712 um follows. It is rounded to whole sites and rows:
-2,375 sites of 0.48 um by 452 rows of 3.78 um, which is 1,140.00 by
-1,708.56 um (1,947,758 um2, aspect 1.499). The core starts one row and five
-sites in from the die, so the die is 1,144.80 by 1,716.12 um. The slice needs
+The first outline allowed 18 % of growth after synthesis, for scan and 18 % of
+tree and repair, and its routed slice reached 56.6 %. The core is now 1,189 by
+1,783 um, rounded to whole sites and rows: 2,477 sites of 0.48 um by 472 rows
+of 3.78 um, which is 1,188.96 by 1,784.16 um (2,121,276 um2, aspect 1.501).
+The core starts one row and five sites in from the die, so the die is
+1,193.76 by 1,791.72 um. The slice needs
 no ring, because the top feeds it through its TopMetal1 straps.
 
 Slice floorplan
@@ -224,7 +225,7 @@ logic along the south edge.
      - Size (um)
      - Basis
    * - Slice
-     - 1,144.80 x 1,716.12
+     - 1,193.76 x 1,791.72
      - the slice's die
    * - Channel between slices
      - 29.76
@@ -233,10 +234,10 @@ logic along the south edge.
      - 200.34
      - 53 rows, below
    * - Core
-     - 4,668.48 x 1,916.46
+     - 4,864.32 x 1,992.06
      - four slices, three channels, the strip
    * - Die
-     - 4,688.64 x 1,939.14
+     - 4,884.48 x 2,014.74
      - 10.08 um (21 sites) and 11.34 um (3 rows) of margin
 
 The strip is sized by the wires along it rather than by its cells. At the

@@ -304,9 +304,10 @@ design is therefore about 157,000 cells and 16 macros.
    * - Top's own logic
      - 3,400
 
-The slice outline follows from this count. Its core is a 1.5:1 portrait
-rectangle of 1,140 by 1,709 um, sized for 53% utilisation, and the top die is
-about 4.69 by 1.94 mm. The implementation manual derives both.
+The slice outline follows from this count and from the growth measured on
+the first routed slice. Its core is a 1.5:1 portrait rectangle of 1,189 by
+1,784 um, sized for 53% utilisation at the end of the flow, and the top die is
+4.88 by 2.01 mm. The implementation manual derives both.
 
 Clocks, resets and modes
 ------------------------

@@ -76,5 +76,5 @@ reason = "request words and answers held stable by the four-phase handshake and 
 [power]
 workload = "test=workload"
 # the five taps of each rail on TopMetal2, drawn by supply_taps.tcl
-sources.VDD = [["TopMetal2", 781.4, 1916.3], ["TopMetal2", 2344.3, 1916.3], ["TopMetal2", 3907.2, 1916.3], ["TopMetal2", 1172.2, 36.3], ["TopMetal2", 3516.5, 36.3]]
-sources.VSS = [["TopMetal2", 781.4, 1896.3], ["TopMetal2", 2344.3, 1896.3], ["TopMetal2", 3907.2, 1896.3], ["TopMetal2", 1172.2, 16.3], ["TopMetal2", 3516.5, 16.3]]
+sources.VDD = [["TopMetal2", 814.1, 1996.3], ["TopMetal2", 2442.2, 1996.3], ["TopMetal2", 4070.4, 1996.3], ["TopMetal2", 1221.1, 36.3], ["TopMetal2", 3663.4, 36.3]]
+sources.VSS = [["TopMetal2", 814.1, 1976.3], ["TopMetal2", 2442.2, 1976.3], ["TopMetal2", 4070.4, 1976.3], ["TopMetal2", 1221.1, 16.3], ["TopMetal2", 3663.4, 16.3]]

@@ -41,11 +41,11 @@ export CLOCK_GATE_MIN_FLOPS = 2
 export POST_SYNTH_TCL = $(scripts)/connect_clock_gates.tcl
 
 # floorplan
-# Four slices of 1,144.80 x 1,716.12 um in one row with 29.76 um channels,
+# Four slices of 1,193.76 x 1,791.72 um in one row with 29.76 um channels,
 # over a strip of 200.34 um (53 rows) for the top's own logic. Derived in the
 # implementation manual under Top floorplan.
-export DIE_AREA = 0 0 4688.64 1939.14
-export CORE_AREA = 10.08 11.34 4678.56 1927.80
+export DIE_AREA = 0 0 4884.48 2014.74
+export CORE_AREA = 10.08 11.34 4874.40 2003.40
 export STRIP_HEIGHT = 200.34
 export CHANNEL_WIDTH = 29.76
 export MAKE_TRACKS = $(scripts)/make_tracks.tcl

@@ -39,10 +39,10 @@ export CLOCK_GATE_MIN_FLOPS = 2
 export POST_SYNTH_TCL = $(scripts)/connect_clock_gates.tcl
 
 # floorplan
-# Core of 1,140.00 x 1,708.56 um (2,375 sites by 452 rows), derived in the
+# Core of 1,188.96 x 1,784.16 um (2,477 sites by 472 rows), derived in the
 # implementation manual under Slice outline.
-export DIE_AREA = 0 0 1144.80 1716.12
-export CORE_AREA = 2.40 3.78 1142.40 1712.34
+export DIE_AREA = 0 0 1193.76 1791.72
+export CORE_AREA = 2.40 3.78 1191.36 1787.94
 export SOUTH_BAND_HEIGHT = 211.68
 export MACRO_HALO_PINS = 11.34
 export MACRO_HALO_SIDES = 3.84
@@ -69,9 +69,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(scripts)/post_cts.tcl
 
 # repair margins
-# A hold margin of 0.03 ns left nothing at sign-off on this kit.
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.05
+# Sign-off's extraction at maximum RC read the routed slice 0.31 ns slower
+# than the flow's own, and its hold 0.05 ns worse at the fast corner, so
+# repair aims past both. The slew and load margins cover long nets whose
+# extracted load exceeded the estimate (BIST controller, detector).
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # fill
 # Decap cells break Metal1 spacing (M1.b) beside routed wires, so plain

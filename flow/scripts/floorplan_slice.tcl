@@ -91,14 +91,16 @@ if { $strip < 100 } {
 # pins
 # Every pin lies on the south edge, by interface in the order of the data
 # flow, with the clock and reset between the gate and configuration groups.
+# The scan and test ports come first, below the routing strip, which the
+# chains of the filter band follow down to them.
 set groups {
+  {scan_en test_mode scan_in* scan_out*}
   {smp_*}
   {gate_*}
   {clk rst_n}
   {cfg_*}
   {trc_*}
   {bist_*}
-  {scan_en test_mode scan_in* scan_out*}
 }
 set ordered {}
 foreach group $groups {

@@ -99,7 +99,12 @@ strip_region west [expr { $core_left + 40 }] [expr { $core_left + $third - $gap 
   {u_core_reset u_clock_control u_sample_dist u_sweep_timer u_gate_dist}
 strip_region middle [expr { $core_left + $third + $gap }] [expr { $core_left + 2 * $third - $gap }] \
   {u_jtag_tap u_mbist_ctrl}
-strip_region east [expr { $core_left + 2 * $third + $gap }] [expr { $core_right - 40 }] \
+
+# The east fence starts under the last slice's west edge. Started a third of
+# the way from the east end, its edge lay under the trace pins of slice 2,
+# where every slice's read and trace data turned into the collector, and
+# detailed routing stopped there at 168 Metal2 shorts.
+strip_region east [microns [[lindex $slices end] getBBox] xMin]] [expr { $core_right - 40 }] \
   {u_port_reset u_reg_port u_global_regs u_collector}
 
 # west pins

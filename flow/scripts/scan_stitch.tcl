@@ -17,6 +17,21 @@ proc port_net { name } {
   return [$port getNet]
 }
 
+# The scan ports carry no logic when the floorplan buffers the ports, so
+# each gets its buffer here, placed at its pin. Returns the buffer's output
+# net.
+proc port_buffer { name net side } {
+  global block
+  set inst [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] sg13g2_buf_2] "${side}put_[string map {[ _ ] {}} $name]"]
+  set buffered [odb::dbNet_create $block "[$inst getName]_net"]
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $buffered
+  set box [[$block findBTerm $name] getBBox]
+  $inst setLocation [$box xMin] [expr { max([$box yMin], [[$block getCoreArea] yMin]) }]
+  $inst setPlacementStatus PLACED
+  return $buffered
+}
+
 # The clock port behind a flop, through buffers, inverters and clock gates.
 proc clock_port { inst } {
   set net [[$inst findITerm CLK] getNet]
@@ -74,18 +89,30 @@ for { set spare [expr { $chain_count - [dict size $shares] }] } { $spare > 0 } {
 }
 
 # stitch by location
-# Each domain's flops are cut into one column per chain, with equal counts.
-# Inside a column the chain snakes upward in bands of 30 um.
+# Each domain's flops are cut into one part per chain, with equal counts,
+# across the core's longer side. Inside a part the chain snakes upward in an
+# even number of bands of about 30 um, so that it starts and ends at the west
+# side, where the scan pins are. Cut into columns, the slice's chains crossed
+# the middle macro pair once per column and ended in the north, and the links
+# that had to go round the macros overflowed global routing.
+set core [$block getCoreArea]
+set long_side [expr { [$core dy] > [$core dx] ? 1 : 0 }]
 set scan_enable [port_net scan_en]
 set chain $first_chain
 dict for {domain count} $shares {
-  set flops [lsort -integer -index 0 [dict get $domains $domain]]
+  set flops [lsort -integer -index $long_side [dict get $domains $domain]]
   set per_chain [expr { int(ceil([llength $flops] / double($count))) }]
   for { set column 0 } { $column < $count } { incr column } {
+    set part [lrange $flops [expr { $column * $per_chain }] [expr { ($column + 1) * $per_chain - 1 }]]
+    set ys [lmap flop $part { lindex $flop 1 }]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - $bottom + 1 }]
+    set rows [expr { 2 * max(1, round($height / (2.0 * $band))) }]
+    set row_height [expr { int(ceil($height / double($rows))) }]
     set keyed {}
-    foreach flop [lrange $flops [expr { $column * $per_chain }] [expr { ($column + 1) * $per_chain - 1 }]] {
+    foreach flop $part {
       lassign $flop x y inst
-      set row [expr { $y / $band }]
+      set row [expr { ($y - $bottom) / $row_height }]
       lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $inst]
     }
     set order {}
@@ -103,7 +130,7 @@ dict for {domain count} $shares {
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-    set previous [port_net "scan_in\[$chain\]"]
+    set previous [port_buffer "scan_in\[$chain\]" [port_net "scan_in\[$chain\]"] in]
     foreach inst $order {
       [$inst findITerm SCE] connect $scan_enable
       [$inst findITerm SCD] connect $previous
@@ -115,7 +142,7 @@ dict for {domain count} $shares {
     set output [$block findBTerm "scan_out\[$chain\]"]
     set tied [$output getNet]
     $output disconnect
-    $output connect $previous
+    $output connect [port_buffer "scan_out\[$chain\]" $previous out]
     if { $tied ne "NULL" } {
       foreach iterm [$tied getITerms] {
         if { [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {

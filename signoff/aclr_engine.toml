@@ -40,7 +40,7 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the inferred clock gates' test enables join test_mode after synthesis; the RTL ties scan_out low"

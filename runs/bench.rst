@@ -98,3 +98,57 @@ rule because it changes only a macro's pins while the macro is idle. With
 with only ``scan_en`` held it did, and the check passed again (26 of 30).
 The top's configuration therefore holds only ``scan_en``. Its rtl check has
 not run yet, and may need ``test_mode`` held as the slice's does.
+
+Top with ``test_mode`` held
+---------------------------
+
+The top's rtl check was run on the placed top with only ``scan_en`` held and
+failed::
+
+    fail registers: 661 of 861 registers' next states differ from the RTL:
+    u_clock_control.gen_slice[0].hold[0], ...
+
+The inferred clock gates of the top get their test enable from ``test_mode``
+after synthesis, so with ``test_mode`` free each gated register also loads
+whenever the test enable is high. With ``test_mode`` held at 0, as at the slice,
+rtl and equiv passed (6 of 6 items each). The top now holds both inputs.
+
+The mutants were then run again (``--only mutants -j 5``, 478 s) and gave 25 of
+30 of all mutants against the bar of 85% (26), and 19 of 20 of the control
+draw. The survivors of the full draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 2
+     - ``a_bist_wen`` of a delay line inverted
+     - the extra writes carry the address and data of the port under test,
+       and a fault-free macro model returns the same words
+   * - 4
+     - a register request sent while ``slice_clock_on`` of a stopped slice is
+       still low
+     - the slice's clock enable is already set, so the request still meets the
+       first gated edge
+   * - 16
+     - the trace macro's read enable stuck at 1
+     - the macro reads in every cycle, which breaks the rule that no SRAM is
+       enabled without an access but changes no port. The wrapper's assertions
+       do not compare the read enable with the requests, and are not part of
+       the netlist that the mutants run on.
+   * - 17
+     - the slice clock hold counts down faster
+     - the slice needs fewer cycles than the hold gives
+   * - 27
+     - a delay-line collar's ``bist_mode`` never reset
+     - it follows ``bist_enable`` from the first clock edge. Its set-aside proof
+       (``proofs/proof27.log``) ended at the tool's CPU limit with an empty log,
+       so it stays a survivor.
+
+None of the five changes what the bench can see at the ports, and no bench
+change was made for them in this pass. Mutant 16 shows a weakness of the
+bench: the rule that no SRAM is enabled without an access is checked only as
+the wrappers' MEN rule, not against the accesses. The miss stands in
+``signoff/pending`` as ``aclr_engine:mutants``.

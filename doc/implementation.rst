@@ -162,7 +162,7 @@ width.
 
 Metal1 to Metal4 are blocked over every macro, so the strip west of the middle
 pair is the only path between the filter band and the south band. At this
-outline it is 351.4 um wide after halos, and the script stops if it is ever
+outline it is 400.3 um wide after halos, and the script stops if it is ever
 narrower than 100 um. The samples, the gate signals, the paced filter outputs
 and the configuration bus use it.
 
@@ -175,13 +175,13 @@ hard placement blockages. Between the back-to-back pair one row is left empty.
 Slice pins
 ----------
 
-All 223 pins are on Metal4 on the south edge, at a pitch of 3.84 um (eight
-tracks), in groups separated by 24 um. From west to east the groups are
-``smp_*``, ``gate_*``, ``clk`` and ``rst_n``, ``cfg_*``, ``trc_*``,
-``bist_*``, and the scan and test ports. The samples enter at the west end
-beside the routing strip, and the trace port leaves at the east end below the
-trace macro. The clock pin lies between the gate and configuration groups,
-258.7 um from the west edge, and the pins end 1,000 um from it.
+All 223 pins are on Metal4 on the south edge, at a pitch of 4.32 um (nine
+tracks), in groups separated by 24 um. From west to east the groups are the
+scan and test ports, ``smp_*``, ``gate_*``, ``clk`` and ``rst_n``, ``cfg_*``,
+``trc_*`` and ``bist_*``. The scan ports lie below the routing strip, so that
+a chain that ends in the filter band comes down the strip to them. The samples
+enter beside the strip, and the trace port leaves below the trace macro. The
+clock pin is 344.6 um from the west edge, and the pins end 1,104 um from it.
 
 Slice power grid
 ----------------
@@ -271,22 +271,29 @@ registers that configure it.
      - Span
      - Units
    * - West
-     - 40 to 1,496
+     - 90 to 1,223.5, under slice 0
      - ``u_core_reset``, ``u_clock_control``, ``u_sample_dist``,
        ``u_sweep_timer``, ``u_gate_dist``
    * - Middle
-     - 1,616 to 3,052
+     - 1,343.5 to 2,327.0, under slice 1
      - ``u_jtag_tap``, ``u_mbist_ctrl``
    * - East
-     - 3,172 to 4,628
+     - 2,537.0 to 4,824.3, under slices 2 and 3
      - ``u_port_reset``, ``u_reg_port``, ``u_global_regs``, ``u_collector``
 
 The fences are exclusive, because the placer ignores inclusive ones, and they
-stop 40 um short of the core's edges and 40 um above its lower edge, with
-120 um between each other. That room takes the port buffers and the cells
+take the strip's full height. They keep 90 um clear of the west pins and of
+each slice's scan pins, 40 um clear of the east pins, and 120 um apart around
+the JTAG and test pins mid-die. That room takes the port buffers and the cells
 outside the units. The fences are removed after global placement
 (``release_fences.tcl``), because the buffers that repair inserts belong to
 no fence and could not be legalised otherwise.
+
+The east fence starts under slice 2, so that the read and trace data of slices
+2 and 3 enter the collector and the global registers where they come down, and
+only those of slices 0 and 1 turn in at its west end. A fence a third of the
+strip long gathered every slice's buses at one corner, and detailed routing
+stopped there (runs record, Second pass of both levels).
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -719,10 +726,16 @@ Flops are swapped for their scan twins in ``floorplan_slice.tcl`` and
 crashes on this platform once the grid is built. ``scan_stitch.tcl`` stitches
 the chains after global placement, by location. Each clock domain gets at
 least one chain, and the rest go to the domain with the longest chains. A
-domain's flops are cut into one column per chain with equal counts, and in
-each column the chain snakes upward in bands of 30 um. A chain never ends on
-the first stage of a synchroniser. The RTL ties each scan output low, and the
-script removes that tie and moves the port to the last flop of its chain.
+domain's flops are cut into one part per chain with equal counts, across the
+level's longer side: rows in the slice, columns at the top. In each part the
+chain snakes upward in an even number of bands of about 30 um, so that it
+starts and ends at the part's west side. In the slice that keeps every link
+off the middle macro pair, because the chains of the filter band reach the
+scan pins through the routing strip. A chain never ends on the first stage of
+a synchroniser. The RTL ties each scan output low, and the script removes that
+tie and moves the port to the last flop of its chain. The scan ports carry no
+logic when the floorplan buffers the ports, so the script gives each a
+``sg13g2_buf_2`` at its pin.
 
 Each slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, all in
 the ``clk`` domain, of about 1,220 flops each. At the top the 16 slice chains

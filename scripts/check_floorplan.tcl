@@ -95,7 +95,7 @@ set utilisation [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 # points below the target and never above it.
 if { $level eq "aclr_slice" } {
   set utilisation_floor 47.0
-  set utilisation_ceiling 55.0
+  set utilisation_ceiling 53.0
   expect utilisation [expr { $utilisation >= $utilisation_floor && $utilisation <= $utilisation_ceiling }] \
     [format "%.1f%% of %.0f um2 (allowed %.0f to %.0f)" \
       $utilisation $core_area $utilisation_floor $utilisation_ceiling]

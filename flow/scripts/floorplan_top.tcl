@@ -1,6 +1,6 @@
 # ORFS sources hooks inside a procedure, so the values that the procedures
 # below share are made global.
-global block dbu core_left core_bottom site_width row_height die_right slice_bottom
+global block dbu core_left core_bottom site_width row_height die_right slice_bottom slices
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -67,18 +67,23 @@ foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
 }
 
 # data flow along the strip
-# The top's units are fenced into thirds of the strip in the order of the
-# data flow: sample input, timer and distribution at the west end, TAP and
-# MBIST controller in the middle, register port and collector at the east end.
+# The top's units are fenced in the order of the data flow: sample input,
+# timer and distribution under slice 0, TAP and MBIST controller under slice
+# 1, and register port, global registers and collector under slices 2 and 3.
 # The placer honours only exclusive fences, which leave no room for the port
-# buffers and the cells outside the units, so the fences keep 40 um from the
-# edges and 120 um between each other. They hold during global placement only
-# and are released before repair and legalisation (release_fences.tcl).
+# buffers and the cells outside the units, so the fences keep clear of the
+# west and east pins and of the south pins below each slice's scan pins and
+# mid-die. They hold during global placement only and are released before
+# repair and legalisation (release_fences.tcl). With the east fence a third of
+# the strip long, every slice's read and trace data turned into it at one
+# corner, and detailed routing stopped there twice with 168 and 245 Metal2
+# and Metal5 shorts. Starting under slice 2, the fence takes slice 2's and
+# slice 3's buses where they come down and leaves one corner to slices 0 and 1.
 proc strip_region { name from to units } {
   global block dbu core_bottom slice_bottom
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr { round($from * $dbu) }] [expr { round(($core_bottom + 40) * $dbu) }] \
+  odb::dbBox_create $region [expr { round($from * $dbu) }] [expr { round($core_bottom * $dbu) }] \
     [expr { round($to * $dbu) }] [expr { round($slice_bottom * $dbu) }]
   set group [odb::dbGroup_create $region $name]
   set count 0
@@ -93,18 +98,18 @@ proc strip_region { name from to units } {
   puts "Region $name holds $count cells of $units"
 }
 
-set third [expr { ($core_right - $core_left) / 3.0 }]
-set gap 60.0
-strip_region west [expr { $core_left + 40 }] [expr { $core_left + $third - $gap }] \
-  {u_core_reset u_clock_control u_sample_dist u_sweep_timer u_gate_dist}
-strip_region middle [expr { $core_left + $third + $gap }] [expr { $core_left + 2 * $third - $gap }] \
-  {u_jtag_tap u_mbist_ctrl}
+proc slice_west { index } {
+  global slices
+  return [microns [[[lindex $slices $index] getBBox] xMin]]
+}
 
-# The east fence starts under the last slice's west edge. Started a third of
-# the way from the east end, its edge lay under the trace pins of slice 2,
-# where every slice's read and trace data turned into the collector, and
-# detailed routing stopped there at 168 Metal2 shorts.
-strip_region east [microns [[lindex $slices end] getBBox] xMin]] [expr { $core_right - 40 }] \
+set pin_clearance 90.0
+set gap 120.0
+strip_region west [expr { $core_left + $pin_clearance }] [slice_west 1] \
+  {u_core_reset u_clock_control u_sample_dist u_sweep_timer u_gate_dist}
+strip_region middle [expr { [slice_west 1] + $gap }] [expr { [slice_west 2] - $gap }] \
+  {u_jtag_tap u_mbist_ctrl}
+strip_region east [expr { [slice_west 2] + $pin_clearance }] [expr { $core_right - 40 }] \
   {u_port_reset u_reg_port u_global_regs u_collector}
 
 # west pins

@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# Runs repeat exactly only at one thread count, and the recorded runs used 8.
+NUM_CORES ?= 8
 OR_SEED ?= 17
 
 export TMPDIR = /tmp

@@ -70,3 +70,71 @@ The detector's squarer registers (``power``, ``square_i``) were placed north
 of the middle pair, at y of about 510 um, beside the filter's outputs, while
 their adder lies in the south band, so the 36 power bits cross the macro pair.
 They route round it through the strip, and the run left them there.
+
+Slice clock tree and routing
+----------------------------
+
+``make slice-cts slice-grt slice-route slice-final slice-views`` took run 6 to
+GDS and views. After the tree, repair with the new margins reached +0.311 ns
+of setup and inserted 28 hold buffers. It could not reach the 0.15 ns hold
+margin everywhere (RSZ-0064). Global routing had no overflow (20.6 % used)
+and its repair left setup at +0.165 ns and hold at +0.012 ns. Detailed routing
+reached 0 markers in its fifth pass (8,785, 2,390, 1,691, 30, 0), and four
+rounds of antenna repair followed (13, 2, 1 and 1 violations), each rerouting
+to 0 markers. The post-tree script found no inferred clock gate whose loads
+spread over 100 um without a tree of their own, so it added no buffer.
+
+.. list-table:: Routed slice, flow's own extraction (``route_summary.txt``)
+   :header-rows: 1
+
+   * - Figure
+     - First pass (run 2)
+     - This pass (run 3)
+   * - Setup WNS, slow
+     - +0.072 ns
+     - +0.410 ns
+   * - Hold WNS, slow / fast
+     - -0.007 / -0.054 ns
+     - +0.087 / -0.039 ns
+   * - Register clock latency, slow (min / mean / max)
+     - 1.990 / 2.208 / 2.438 ns
+     - 1.947 / 2.140 / 2.638 ns
+   * - Cell area
+     - 788,912 um2
+     - 820,894 um2
+   * - Utilisation
+     - 56.6 % of 1.948 mm2
+     - 53.5 % of 2.121 mm2
+   * - Router markers, antenna violations
+     - 0, 0
+     - 0, 0
+
+The one hold miss is a scan link, from ``u_trace_ram/rdata[25]`` to the scan
+input of ``u_detector/acc_sum[4]``, which repair left at RSZ-0064. The cells
+grew by 16 % from placement (706,520 um2) to routing, against 12 % in the
+first pass, because of the larger margins. The outline's 53 % is missed by
+0.5 points.
+
+Closure ECO on the routed slice, stopped
+----------------------------------------
+
+An ECO script was tried on a copy of ``6_1_fill.odb``, outside ``build/``. It
+extracted the slice with the kit's RC rules and found 7 hold endpoints under
+0.06 ns at the fast corner and 6 signal drivers over 90 % of their slew or
+load limit at the slow corner. It put a delay cell in front of each hold
+endpoint, took five drivers to the next drive strength::
+
+    [INFO FLW-0911] ECO: u_trace_ram/_145_ sg13g2_nand2b_1 to sg13g2_nand2b_2.
+    [INFO FLW-0911] ECO: fanout6343 sg13g2_buf_1 to sg13g2_buf_2.
+
+and then removed the fill, legalised, removed the wires of the 68 nets on new,
+resized or moved cells, and ran global and detailed routing incrementally.
+The detailed router stopped on reading the untouched wires of the macro and
+port pins::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(612.3, 215.59)
+    end=(612.48, 215.04), layer Metal2 on net u_trace_ram/net7296
+
+With the wires of all 1,264 nets on macro and port pins removed as well, the
+router's first pass counted 132,543 violations at 70 % and was stopped. The
+script was not kept, and the slice's last misses stay open (below).

@@ -1,6 +1,9 @@
 include = "signoff/aclr_engine.limits.toml"
 design = "design.json"
 
+# The top's layout holds four slices, so its deck runs get longer time-outs.
+patience = 4
+
 # stage = "3_place" judges an earlier database while working
 [vars]
 stage = "6_final"

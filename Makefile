@@ -131,7 +131,8 @@ top-route: platform
 top-final: platform
 	$(top) clean_finish finish
 	$(call route_report,$(top),aclr_engine)
-	LAYOUT_ROUTED=1 $(call picture,aclr_engine,6_final,route)
+	LAYOUT_ROUTED=1 LAYOUT_STRIP_IMAGE=$(CURDIR)/runs/aclr_engine_route_strip.png \
+		$(call picture,aclr_engine,6_final,route)
 
 top-views: platform
 	for corner in slow fast typ; do \

@@ -309,6 +309,15 @@ the first routed slice. Its core is a 1.5:1 portrait rectangle of 1,189 by
 1,784 um, sized for 53% utilisation at the end of the flow, and the top die is
 4.88 by 2.01 mm. The implementation manual derives both.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL in ``rtl/`` is frozen as it stands at commit ``d132869``, which is
+the last commit that changed it. The slice's core is 1,188.96 by 1,784.16 um
+(1.501:1, sized for 53% utilisation) in a die of 1,193.76 by 1,791.72 um, and
+the top die is 4,884.48 by 2,014.74 um. A later change to the RTL needs a
+reason from a report, a review or a failing test, and is recorded with it.
+
 Clocks, resets and modes
 ------------------------
 

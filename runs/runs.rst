@@ -109,3 +109,75 @@ wires.
      - 168 markers
      -
      - ``routing.rst``, top run 1
+   * - 10
+     - aclr_slice
+     - placement, second pass run 4
+     - +0.003
+     - 0
+     - 0.010 / 0.007
+     - 53
+     - not run
+     - 48.1% of 2.121 mm2
+     - ``second_pass.rst``
+   * - 11
+     - aclr_slice
+     - placement, second pass run 5
+     - -0.069
+     - -0.069
+     - 0.010 / 0.007
+     - 71
+     - not run
+     - 48.1%
+     - ``second_pass.rst``
+   * - 12
+     - aclr_slice
+     - placement, second pass run 6
+     - -0.011
+     - -0.011
+     - 0.002 / 0.004
+     - 0
+     - not run
+     - 48.1%
+     - ``second_pass.rst``
+   * - 13
+     - aclr_engine
+     - detailed route on placed slice abstracts, east fence under slice 3,
+       stopped
+     -
+     -
+     -
+     - 0
+     - 245 markers
+     -
+     - ``second_pass.rst``
+   * - 14
+     - aclr_engine
+     - detailed route on placed slice abstracts, east fence under slices 2
+       and 3
+     -
+     -
+     -
+     - 0
+     - 0 markers in the fifth pass
+     -
+     - ``second_pass.rst``
+   * - 15
+     - aclr_slice
+     - GDS, ORFS extraction
+     - +0.410
+     - 0
+     - 0.087 / -0.039
+     - 0
+     - 0
+     - 820,894 um2 of cells, 53.5%
+     - ``second_pass.rst``
+   * - 16
+     - aclr_slice
+     - whole sign-off
+     - +0.106
+     - 0
+     - -0.042 (fast)
+     - 0
+     - 0 (KLayout deck)
+     - 2.121 mm2 core
+     - ``second_pass.rst``, ``aclr_slice_signoff.txt``

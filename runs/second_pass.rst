@@ -115,6 +115,42 @@ grew by 16 % from placement (706,520 um2) to routing, against 12 % in the
 first pass, because of the larger margins. The outline's 53 % is missed by
 0.5 points.
 
+Top strip fences
+----------------
+
+The top was placed, given its tree and routed against the abstract of slice
+run 6 (``make slice-abstract``, then the top with ``SLICE_VIEWS`` set to the
+slice's results), to judge the strip before the slice was routed. Its slice
+pins and outline are those of the routed slice.
+
+With the east fence moved to start under slice 3 (x of 3,680 um), placement's
+congestion estimate, which uses the slice's layer adjustments, overflowed by
+72 (Metal5 48, Metal3 17) at x of 3,600 to 3,800 um, and the top's own global
+routing, with its lower adjustments, had none. Detailed routing went from
+9,325 markers to 565, 349, 311 and 245 in its fifth pass, all in one patch::
+
+    189 markers at x 3,600 to 3,700 um, y 150 to 200 um, Metal2
+     66 Metal5, 41 Metal4, 11 Metal3
+    most frequent nets: trc_data (65), u_global_regs/_0169_ (38),
+    cfg_rdata (36), u_collector/_0298_ (32)
+
+The patch had followed the fence's west corner. Every slice's trace and read
+data ran east along the strip and turned into the collector and the global
+registers at that corner, beside slice 3's scan and sample pins. The run was
+stopped. The east fence now starts under slice 2 (x of 2,547 um) and reaches
+the east end, so slices 2 and 3 bring their buses down into it where their
+pins are, and only slices 0 and 1 turn in at its west end. The placer counts
+about 160,000 um2 of fixed area in every fence (GPL-0017), which a fence of
+under about 180,000 um2 cannot take (GPL-0301 at 178 %), so all three fences
+now take the strip's full height and keep 90 um clear of the slices' scan
+pins instead.
+
+With these fences the congestion estimate had no overflow (Metal3 47 %,
+Metal5 42 %), global routing had none, and detailed routing reached 0 markers
+in its fifth pass (9,325, 1,361, 924, 2, 0). Its two rounds of antenna repair
+were running when the trial was stopped, because the routed slice's views
+were ready.
+
 Closure ECO on the routed slice, stopped
 ----------------------------------------
 

@@ -40,7 +40,7 @@ own-checks: scan-sim four-state flat-timing level-figures power-ratios gated-flo
 # netlists from the databases
 view_liberty := $(check_libs)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(check_srams),$(check_libs)/$(sram)_typ_1p20V_25C.lib)
 write_views = mkdir -p $(own_views) && \
-	ODB=$(1) NETLIST=$(own_views)/$(2).v PLATFORM_DIR=$(check_platform) \
+	ODB=$(1) NETLIST=$(own_views)/$(2).v NETLIST_SIM=$(own_views)/$(2)_sim.v PLATFORM_DIR=$(check_platform) \
 	SPEF=$(if $(filter 3_place,$(STAGE)),$(own_views)/$(2).spef) LIBERTY="$(view_liberty) $(3)" \
 	$(own_openroad) scripts/write_netlist.tcl > $(own_views)/$(2).views.log
 
@@ -51,12 +51,13 @@ $(own_views)/aclr_engine.v: $(ENGINE_ODB)
 	$(call write_views,$<,aclr_engine,$(slice_base)/aclr_slice_typ.lib)
 
 own_netlists := $(own_views)/aclr_slice.v $(own_views)/aclr_engine.v
+sim_netlists := $(own_views)/aclr_slice_sim.v $(own_views)/aclr_engine_sim.v
 
 scan-sim: $(own_netlists)
-	python3 -u scripts/scan_shift.py $(own_netlists) $(own_views)/scan
+	python3 -u scripts/scan_shift.py $(sim_netlists) $(own_views)/scan
 
 four-state: $(own_netlists)
-	python3 -u scripts/four_state.py $(own_netlists) $(own_views)/four_state
+	python3 -u scripts/four_state.py $(sim_netlists) $(own_views)/four_state
 
 gated-flops: $(own_netlists)
 	python3 -u scripts/gated_flops.py $(own_netlists) $(stdcell_liberty)
@@ -93,15 +94,15 @@ own_faults := $(own_views)/faults
 
 fault-scan-sim: $(own_netlists)
 	mkdir -p $(own_faults)
-	python3 -u scripts/plant_fault.py cut-chain $(own_views)/aclr_slice.v $(own_faults)/aclr_slice_cut.v
-	python3 -u scripts/scan_shift.py $(own_faults)/aclr_slice_cut.v $(own_views)/aclr_engine.v $(own_faults)/scan \
+	python3 -u scripts/plant_fault.py cut-chain $(own_views)/aclr_slice_sim.v $(own_faults)/aclr_slice_cut.v
+	python3 -u scripts/scan_shift.py $(own_faults)/aclr_slice_cut.v $(own_views)/aclr_engine_sim.v $(own_faults)/scan \
 		| tee $(own_faults)/scan.log
 	grep -q "^MISS aclr_engine.scan_chain_" $(own_faults)/scan.log
 
 fault-four-state: $(own_netlists)
 	mkdir -p $(own_faults)
-	python3 -u scripts/plant_fault.py unreset-tlast $(own_views)/aclr_engine.v $(own_faults)/aclr_engine_unreset.v
-	python3 -u scripts/four_state.py $(own_views)/aclr_slice.v $(own_faults)/aclr_engine_unreset.v $(own_faults)/four_state \
+	python3 -u scripts/plant_fault.py unreset-tlast $(own_views)/aclr_engine_sim.v $(own_faults)/aclr_engine_unreset.v
+	python3 -u scripts/four_state.py $(own_views)/aclr_slice_sim.v $(own_faults)/aclr_engine_unreset.v $(own_faults)/four_state \
 		| tee $(own_faults)/four_state.log
 	grep -q "^MISS aclr_engine.four_state_m_axis_tlast" $(own_faults)/four_state.log
 

@@ -8,7 +8,7 @@ import time
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pending
-from scan_shift import CELL_MODELS, SRAM_MODELS
+from scan_shift import SRAM_MODELS, delayed_cell_models
 
 EXPECTED_OUTPUTS = 28
 
@@ -22,7 +22,7 @@ def main():
     bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "four_state", "four_state_tb.sv")
     started = time.time()
     build = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "four_state_tb", "-o", binary, bench,
-                            engine_path, slice_path] + CELL_MODELS + SRAM_MODELS,
+                            engine_path, slice_path] + delayed_cell_models(work) + SRAM_MODELS,
                            capture_output=True, text=True)
     if build.returncode != 0:
         print(build.stderr[-2000:])

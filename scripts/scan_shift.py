@@ -21,6 +21,26 @@ SRAM_MODELS = [os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog", name
 LIBERTY = os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
 
 
+# The kit's flops change Q in the same time step as their clock. Behind a
+# clock tree of zero-delay buffers a flop on a deeper branch then samples its
+# neighbour's new value, and the routed netlists lost up to 24 bits per chain.
+# A copy of the models in the work folder gives every flop and latch output
+# 0.1 ns.
+def delayed_cell_models(work):
+    models = []
+    for path in CELL_MODELS:
+        with open(path) as handle:
+            text = handle.read()
+        if "buf (Q, int_fwire_IQ);" in text:
+            text = text.replace("buf (Q, int_fwire_IQ);", "buf #0.1 (Q, int_fwire_IQ);")
+            text = text.replace("buf (Q_N, int_fwire_IQN);", "buf #0.1 (Q_N, int_fwire_IQN);")
+            path = os.path.join(work, os.path.basename(path))
+            with open(path, "w") as handle:
+                handle.write(text)
+        models.append(path)
+    return models
+
+
 class Level:
     def __init__(self, module, cells):
         self.module = module
@@ -135,7 +155,7 @@ def main():
     bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "scan", "scan_shift_tb.sv")
     started = time.time()
     build = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", binary, bench,
-                            engine_path, slice_path] + CELL_MODELS + SRAM_MODELS,
+                            engine_path, slice_path] + delayed_cell_models(work) + SRAM_MODELS,
                            capture_output=True, text=True)
     if build.returncode != 0:
         print(build.stderr[-2000:])

@@ -22,6 +22,7 @@ export FLOW_SDC = $(SDC_FILE)
 # slice views and memories
 srams = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(slice)/aclr_slice.lef
+export ADDITIONAL_GDS = $(project)/build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/6_final.gds
 export ADDITIONAL_LIBS = $(slice)/aclr_slice_slow.lib \
                          $(foreach macro,$(srams),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
@@ -83,7 +84,12 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
 # routing
+# After the detailed router's first run reached 0 markers, its antenna repair
+# rerouted the top and one worker ran for over 20 minutes on one core at 70 %
+# of the third pass, so the top keeps the diodes of global routing and skips
+# the repair after detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = $(scripts)/global_route_top.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_DETAIL_ROUTE_TCL = $(scripts)/trunk_supplies.tcl
 
 # fill

@@ -45,18 +45,20 @@ proc latencies {} {
   return $found
 }
 
-# Inserts a delay cell ahead of the given loads and returns the cell.
+# Inserts a delay cell ahead of the given loads and returns the cell. Its
+# output net must not share the cell's name: sta then reads that net's nodes
+# in the parasitics as the cell's pins and leaves the net unannotated.
 proc delay_ahead { net loads cell location name } {
   set others [lmap iterm [$net getITerms] {
     expr { [$iterm isInputSignal] && [lsearch -exact $loads $iterm] < 0 ? $iterm : [continue] }
   }]
   if { [llength $others] == 0 } {
     set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-      -location $location -buffer_name $name -net_name $name]
+      -location $location -buffer_name $name -net_name ${name}_clock]
   } else {
     set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
-      -location $location -buffer_name $name -net_name $name]
+      -location $location -buffer_name $name -net_name ${name}_clock]
   }
   return [sta::sta_to_db_inst $buffer]
 }

@@ -47,7 +47,8 @@ foreach slice $slices {
       set location [list $pin_x [expr { $gate_y + $distance - $east }]]
     }
     set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
-      -location $location -buffer_name [$slice getName]_trunk -net_name [$slice getName]_trunk]
+      -location $location -buffer_name [$slice getName]_trunk \
+      -net_name [$slice getName]_trunk_clock]
     lappend trunk_buffers [get_full_name $buffer]
   }
   puts [format "Trunk of %s: %.0f um, %d buffers" [$slice getName] $length [llength $stops]]

@@ -181,3 +181,23 @@ wires.
      - 0 (KLayout deck)
      - 2.121 mm2 core
      - ``second_pass.rst``, ``aclr_slice_signoff.txt``
+   * - 17
+     - aclr_engine
+     - GDS, ORFS extraction
+     - -1.853
+     - -42.08
+     - -0.223 / -0.152
+     - 0
+     - 0 markers, 19 antenna nets
+     - 134,153 um2 of cells, 9.69 mm2 core
+     - ``signoff_top.rst``
+   * - 18
+     - aclr_engine
+     - whole sign-off, and a renamed copy for the checks that stopped
+     - -2.563
+     - -93.3
+     - -0.517 (slow), -0.413 (fast)
+     - 0
+     - 0 (KLayout deck)
+     - 9.69 mm2 core
+     - ``signoff_top.rst``

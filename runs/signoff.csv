@@ -1,4 +1,17 @@
 name,figure,value
+aclr_engine,bench_filtered_samples_per_kcycle,500
+aclr_engine,cell_area_um2,134153
+aclr_engine,core_area_um2,9.69002e+06
+aclr_engine,die_area_um2,9.84096e+06
+aclr_engine,excepted_endpoints,1932
+aclr_engine,exceptions,44
+aclr_engine,hold_slack_ns,-1.49607
+aclr_engine,max_delays_ns,67.14
+aclr_engine,multicycles,3
+aclr_engine,period_ns,7.14
+aclr_engine,setup_slack_ns,-2.56329
+aclr_engine,timed_endpoints,9999
+aclr_engine,wire_length_um,2.02029e+06
 aclr_slice,bench_filtered_samples_per_kcycle,500
 aclr_slice,cell_area_um2,820894
 aclr_slice,core_area_um2,2.12129e+06

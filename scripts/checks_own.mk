@@ -63,7 +63,7 @@ gated-flops: $(own_netlists)
 	python3 -u scripts/gated_flops.py $(own_netlists) $(stdcell_liberty)
 
 power-ratios: $(own_netlists)
-	python3 -u scripts/power_ratios.py $(own_netlists) $(SLICE_ODB) $(ENGINE_ODB) $(own_views)/power \
+	python3 -u scripts/power_ratios.py $(sim_netlists) $(SLICE_ODB) $(ENGINE_ODB) $(own_views)/power \
 		--slice-spef "$(call typical_spef,$(filter-out $(own_views)/aclr_slice.spef,$(SLICE_SPEF)))" \
 		--engine-spef "$(call typical_spef,$(filter-out $(own_views)/aclr_engine.spef,$(ENGINE_SPEF)))"
 
@@ -115,7 +115,7 @@ fault-gated-flops: $(own_netlists)
 
 fault-power-ratios: $(own_netlists)
 	mkdir -p $(own_faults)
-	python3 -u scripts/power_ratios.py $(own_netlists) $(SLICE_ODB) $(ENGINE_ODB) $(own_faults)/power \
+	python3 -u scripts/power_ratios.py $(sim_netlists) $(SLICE_ODB) $(ENGINE_ODB) $(own_faults)/power \
 		--simulation $(own_views)/power --plant-running-slice \
 		--slice-spef "$(call typical_spef,$(filter-out $(own_views)/aclr_slice.spef,$(SLICE_SPEF)))" \
 		--engine-spef "$(call typical_spef,$(filter-out $(own_views)/aclr_engine.spef,$(ENGINE_SPEF)))" \

@@ -21,6 +21,10 @@ foreach entry $::env(ACTIVITY) {
     lassign $line pin_name density duty
     set pin [sta::find_pin $pin_name]
     if { $pin eq "NULL" || $pin eq "" } {
+      # The tree's buffers are named after escaped nets and keep the escapes.
+      set pin [sta::find_pin [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if { $pin eq "NULL" || $pin eq "" } {
       incr missing
       continue
     }

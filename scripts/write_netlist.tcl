@@ -16,7 +16,17 @@ if { [info exists ::env(NETLIST_SIM)] && $::env(NETLIST_SIM) ne "" } {
     }
   }
   puts "renamed $renamed nets that share an instance's name"
-  write_verilog $::env(NETLIST_SIM)
+
+  # Fill cells have no Liberty view, so the simulation netlist leaves them out.
+  set fill {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [$master isFiller] || [string match sg13g2_fill_* [$master getName]] } {
+        lappend fill [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $fill $::env(NETLIST_SIM)
 }
 
 # parasitics estimated from placement, for a level not routed yet

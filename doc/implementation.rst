@@ -515,7 +515,11 @@ see that a net ends on a gate inside a slice, or that a slice output charges
 the gates it drives. Before global routing ``global_route_top.tcl``
 (``PRE_GLOBAL_ROUTE_TCL``) puts an ``sg13g2_antennanp`` two rows below each
 slice input pin and beside each gate that a slice output drives, connects the
-supplies and legalises.
+supplies and legalises. The top skips the antenna repair after detailed
+routing (``SKIP_ANTENNA_REPAIR_POST_DRT``), because its reroute left one
+worker of the router running alone for over 20 minutes, and keeps the diodes
+of global routing. The top's GDS merges the routed slice's GDS
+(``ADDITIONAL_GDS``).
 
 Slice views
 -----------

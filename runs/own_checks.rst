@@ -1,5 +1,5 @@
-Own checks on the placed databases
-==================================
+Own checks
+==========
 
 The project's own checks cover what sign-off does not measure: scan shift
 through every chain, a four-state simulation after reset, flat timing across
@@ -232,15 +232,119 @@ only when its check misses the figure that the fault breaks.
      - every clock gate of the slice replaced by a buffer (``ungated``)
      - ``MISS aclr_engine.gated_flop_share: 4.08% (837 of 20529 flops)``
 
+Routed databases
+----------------
+
+The same targets ran on the routed slice of the second pass and the first
+routed top (``make ... STAGE=6_final``), with the parasitics that the whole
+sign-off runs extracted (``build/signoff/LEVEL/parasitics``).
+
+Two changes came first. The top's netlist gives 33 clock nets the names of
+the buffers that drive them, which Icarus and Verilator refuse, so
+``write_netlist.tcl`` also writes a simulation netlist with those nets
+renamed and without fill cells, and the simulations read it. Timing and power
+keep the first netlist, whose names match the parasitics, and power takes the
+activity by instance pin, which the renaming does not touch. The first scan
+run on the routed netlists then missed on chains 0, 1, 16 and 17 of each
+level, by up to 24 cycles::
+
+    MISS aclr_engine.scan_chain_0: shift delay 1202 cycles, netlist 1221
+    rising-edge and 0 falling-edge flops to scan_out[0], must match
+
+The kit's flop models change Q in the same time step as their clock, and
+behind a tree of zero-delay buffers a flop on a deeper branch took its
+neighbour's new value. The scan and four-state simulations now read a copy
+of the models, made in the work folder, whose flop and latch outputs have
+0.1 ns of delay.
+
+.. list-table:: Figures on the routed databases
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Verdict
+   * - Scan chains 0 to 19
+     - every chain's delay equals its flops (1,220 or 1,221 in the slices;
+       387, 387, 133 and 89 at the top)
+     - pass
+   * - Flops on a complete chain
+     - 20,529 of 20,529
+     - pass
+   * - Control outputs after reset
+     - 0 unknown of 549 edges for each of 28 outputs
+     - pass
+   * - Flops behind clock gates
+     - 94.14 % (19,325 of 20,529), slice 94.7 %, top 84.0 %
+     - pass
+   * - Slice utilisation
+     - 53.5 % of 2,121,295 um2 (the script allows 51 to 55 %)
+     - pass
+   * - Skew of ``clk``, slice / top
+     - 0.735 / 0.947 ns (limit 0.2 ns)
+     - MISS, listed
+   * - Insertion delay of ``clk``, slice / top
+     - 2.180 ns mean (1.988 to 2.723) / 4.423 ns mean (3.977 to 4.924)
+     -
+   * - Skew of ``reg_clk`` and ``jtag_tck``
+     - 0.026 and 0.096 ns
+     - pass
+   * - Flat setup, all modes, slow / typical
+     - +0.106 / +2.484 ns
+     - pass
+   * - Flat hold, all modes, slow / fast / typical
+     - -0.845 / -0.420 / -0.554 ns
+     - MISS, listed
+   * - Clock offset of each slice against the top's registers
+     - +0.172, -0.106, -0.291, -0.327 ns (limit 0.2 ns)
+     - MISS for slices 2 and 3, listed
+   * - Power, full load
+     - 281.15 mW in cells (top 10.95, slices 67.30, 68.60, 67.40, 66.90),
+       19.24 mW in SRAMs
+     -
+   * - Power, idle
+     - 49.62 mW (17.6 % of full load), of which 10.77 mW in each slice,
+       SRAMs 0.008 mW
+     - MISS, listed
+   * - Power, partial load
+     - 107.72 mW (38.3 % of full load)
+     - pass
+   * - Pins annotated from the runs
+     - 100 % of 18,905 (top) and of 156,242 (each slice copy)
+     - pass
+
+In idle each slice still takes 10.77 mW, and the whole design 49.62 mW,
+where the placed databases, without a clock tree, gave 18.35 mW. A separate
+session on slice 0's idle activity put 9.18 mW of its 10.8 mW in the clock
+group. The
+simulation annotates the slice's clock tree at 1 % of full rate in idle
+(``clkbuf_0_clk/X`` at 2.66e6 transitions per second, against 2.80e8 at full
+load), but the power session defines the slice's ``clk`` from its own
+constraints, and the clock network takes that clock's activity instead of
+the simulated one. The idle figure is therefore too high by most of the
+slices' clock power. Removing the clocks from the session to let the
+simulated activity stand crashed OpenROAD (``delete_clock``), so the miss
+stands until the power session can take the gated clock's activity.
+
+The flat setup figure is the slice's own worst path (+0.106 ns, as in its
+sign-off). The top's own sign-off reads -2.563 ns on a path inside the top
+(``runs/signoff_top.rst``), which the flat session does not report; its mean
+``clk`` arrival at the top's registers is 3.600 ns, where
+``level_figures.tcl`` on the top's database gives 4.423 ns. The flat session
+reads 33 of the top's clock nets without parasitics, because of the shared
+names above, but that does not explain a data path of 2.6 ns. The cause was
+not found, and the flat setup figure is not trusted until it is.
+
+The planted faults of the scan and four-state simulations were run again with
+the new models and netlists. ``fault-four-state`` printed
+``MISS aclr_engine.four_state_m_axis_tlast: 549 of 549 core clock edges
+unknown, first at 282.030 ns`` as before, and ``fault-scan-sim``, with the
+first mid-chain scan input of the slice tied low, printed
+``MISS aclr_engine.scan_chain_0: shift delay not found`` (and 4, 8, 12) and
+``MISS aclr_engine.scan_flops_on_chains: 15645 of 20529 flops on a complete
+chain``. The other planted faults were not run again.
+
 Not checked
 -----------
-
-Nothing here has run on a routed database. The clock offset of the flat
-timing was run once with propagated clocks on the placed netlists, only to
-try the code: it gave a mean arrival of 0.893 ns at the top's ``clk`` flops,
-where ``level_figures.tcl`` on the top's own database gives 5.742 ns. The
-cause was not found, so the offset figure must be compared with sign-off's
-``clock_latency_ns`` on the first routed databases before it is trusted.
 
 Timing, skew, insertion delay and the clock offsets need the routed
 databases and the parasitics that sign-off extracts, which the targets read

@@ -385,7 +385,8 @@ Slice clock tree
 The tree is ORFS's own, built from the clock pin on the south edge. The
 builder treats each inferred clock gate as the root of a subtree and then
 balances the subtrees against each other with delay buffers. In the routed
-slice it has 1,514 ``sg13g2_buf_16`` and 115 delay buffers.
+slice of the second pass it has 1,538 clock buffers and 356 delay and load
+cells.
 
 .. list-table:: Register clock latency of the routed slice (ns)
    :header-rows: 1
@@ -395,19 +396,20 @@ slice it has 1,514 ``sg13g2_buf_16`` and 115 delay buffers.
      - Mean
      - Longest
    * - slow
-     - 1.99
-     - 2.21
-     - 2.44
+     - 1.95
+     - 2.14
+     - 2.64
    * - fast
-     - 0.88
-     - 1.01
-     - 1.16
+     - 0.89
+     - 0.97
+     - 1.26
 
-The SRAMs are clocked later than the registers, up to 1.21 ns at the fast
-corner, because the builder balances them with a chain of delay buffers.
-``report_clock_skew`` gives 1.33 ns of setup skew, measured from a clock gate
-(which the builder places early on purpose) to a register, and is not a
-measure of the registers' spread.
+The spread of 0.69 ns at the slow corner is larger than the first routed
+slice's 0.45 ns. Part of it comes from tree buffers placed north of the middle
+macro pair that reach registers of the south band round the macros.
+``report_clock_skew`` measures from a clock gate (which the builder places
+early on purpose) to a register, and is not a measure of the registers'
+spread.
 
 Top clock tree
 ~~~~~~~~~~~~~~

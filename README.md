@@ -12,13 +12,12 @@ the sweep-gate timer, the slice clock gates, the register port, the result
 collector, the JTAG TAP and the memory BIST controller.
 
 <img src="runs/aclr_slice_route.png" width="240" alt="routed aclr_slice">
-<img src="runs/aclr_engine_route.png" width="480" alt="routed aclr_engine">
 
-The routed slice (left): coefficient and delay-line macros along the north
-edge, the filter band below them, the mirrored delay line and the trace macro
-back to back on the east side, and the south band with the slice pins. The
-routed top (right): four slices in one row over the strip of the top's own
-logic.
+The routed slice: coefficient and delay-line macros along the north edge, the
+filter band below them, the mirrored delay line and the trace macro back to
+back on the east side, and the south band with the slice pins. The routed top
+is in `runs/aclr_engine_route.png` and its strip in
+`runs/aclr_engine_route_strip.png`.
 
 ## Status
 
@@ -29,8 +28,8 @@ and a few small misses open. The top's first routed layout misses setup by
 2.56 ns and hold by 0.52 ns, breaks slew and load limits on its long strip
 nets and drops 2.4% of its supply under slice 3. Seven of the top's checks
 stopped on net names in its netlist and were judged on a copy with those nets
-renamed (`runs/signoff_top.rst`). Figures come from
-the runs that `runs/runs.rst` lists, made with the flow of commit `e25736b`,
+renamed (`runs/signoff_top.rst`). Figures come from the runs that
+`runs/runs.rst` lists, made with the flow of commit `e25736b`,
 except that the routed top predates that commit's renaming of the top's
 clock-balance nets.
 

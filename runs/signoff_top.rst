@@ -69,6 +69,18 @@ checks that stopped, a copy of the routed database with the 33 nets renamed
 ``signoff run ... --only size,structure,gatesim,rtl,equiv,crossings,parasitics,slack,electrical,clocks,power,ir
 -D stage=6_final_renamed``.
 
+The whole run ended::
+
+    SIGNOFF FAIL aclr_engine (not signed off): 15 passed; failed: gatesim,
+    size, equiv, rtl, structure, crossings, antenna, power, ir, parasitics,
+    slack, clocks, electrical, levels; open: mutants; not applicable: frozen,
+    rebuilt, faults, record
+
+It wrote the top's first row of ``runs/signoff.csv`` (setup -2.563 ns, hold
+-1.496 ns, 134,153 um2 of cells). ``levels`` failed because the slice's run
+had ended FAIL on its stale pending row for the record, which was removed
+afterwards.
+
 .. list-table::
    :header-rows: 1
 
@@ -141,16 +153,6 @@ run of the bench starts from zeros and passes.
 Not checked
 -----------
 
-The whole run ended::
-
-    SIGNOFF FAIL aclr_engine (not signed off): 15 passed; failed: gatesim,
-    size, equiv, rtl, structure, crossings, antenna, power, ir, parasitics,
-    slack, clocks, electrical, levels; open: mutants; not applicable: frozen,
-    rebuilt, faults, record
-
-It wrote the top's first row of ``runs/signoff.csv`` (setup -2.563 ns, hold
--1.496 ns, 134,153 um2 of cells). ``levels`` failed because the slice's run
-had ended FAIL on its stale pending row for the record, which was removed
-afterwards. No run was made on a layout built with
-the renamed nets in the flow, with the top's repair margins or with a
-stronger top grid.
+No run was made on a layout built with the renamed nets in the flow, with
+repair margins at the top or with a stronger top grid. The renamed copy
+exists only to measure the checks that stopped, and is not a deliverable.

@@ -165,9 +165,9 @@ top-views: platform
 	done
 
 # hand-off views
-# GDS, abstract LEF, Liberty at three corners, netlist, parasitics and the
-# constraints of each mode, for each level, from its layout after the
-# closure ECO.
+# GDS, abstract LEF, Liberty at three corners, netlist, parasitics at three
+# corners and the constraints of each mode, for each level, from its layout
+# after the closure ECO. The parasitics are sign-off's own extraction.
 handoff_dir := $(build)/handoff
 handoff:
 	rm -rf $(handoff_dir)
@@ -177,7 +177,10 @@ handoff:
 		mkdir -p $(handoff_dir)/$$level ; \
 		cp $$results/6_final.gds $(handoff_dir)/$$level/$$level.gds ; \
 		cp $$results/6_final.v $(handoff_dir)/$$level/$$level.v ; \
-		cp $$results/6_final.spef $(handoff_dir)/$$level/$$level.spef ; \
+		signoff run signoff/$$level.toml --only parasitics -j 4 --out $(build)/signoff/$${level}_handoff ; \
+		for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+			cp $(build)/signoff/$${level}_handoff/parasitics/$$corner.spef $(handoff_dir)/$$level/$${level}_$$corner.spef ; \
+		done ; \
 		cp $$views/$$level.lef $$views/$${level}_slow.lib $$views/$${level}_fast.lib \
 			$$views/$${level}_typ.lib $(handoff_dir)/$$level/ ; \
 		for mode in func shift bist; do \

@@ -22,19 +22,26 @@ synth-netlists: $(signoff_slice)/1_synth.v $(signoff_top)/1_synth.v
 include scripts/checks_own.mk
 
 # full sign-off
-# Rebuilds both levels to GDS and the hand-off views, runs the whole sign-off
-# of each level with --record, then the project's own checks on the routed
-# data and their planted faults. Every step runs, and the target fails if any
-# of them failed.
+# Rebuilds both levels to GDS, runs the whole sign-off of each level with
+# --record, builds the hand-off views, then runs the project's own checks on
+# the routed data and their planted faults. The slice's sign-off runs beside
+# the top's flow, and the top's sign-off after both, because it reads the
+# slice's power from the slice's run. Every step runs, and the target fails
+# if any of them failed.
 .PHONY: signoff own-faults
 own-faults: fault-scan-sim fault-four-state fault-flat-timing fault-level-figures \
 	fault-power-ratios fault-gated-flops
 
 signoff:
-	$(MAKE) slice-synth slice top handoff synth-netlists
+	$(MAKE) slice-synth slice $(signoff_slice)/1_synth.v
+	mkdir -p build/logs
 	status=0; \
-	signoff run signoff/aclr_slice.toml --record -j 4 || status=1; \
-	signoff run signoff/aclr_engine.toml --record -j 4 || status=1; \
+	signoff run signoff/aclr_slice.toml --record -j 4 >build/logs/signoff_aclr_slice.log 2>&1 & slice_run=$$!; \
+	$(MAKE) top $(signoff_top)/1_synth.v || status=1; \
+	wait $$slice_run || status=1; \
+	cat build/logs/signoff_aclr_slice.log; \
+	signoff run signoff/aclr_engine.toml --record -j 8 || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) -k own-checks STAGE=6_final || status=1; \
 	$(MAKE) -k own-faults STAGE=6_final || status=1; \
 	exit $$status

@@ -69,7 +69,7 @@ export SCAN_CHAIN_OFFSET = 16
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(scripts)/release_fences.tcl
+export PRE_RESIZE_TCL = $(scripts)/resize_top.tcl
 export POST_DETAIL_PLACE_TCL = $(scripts)/place_repair.tcl
 
 # clock tree

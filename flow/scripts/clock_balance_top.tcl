@@ -19,19 +19,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # slice tree from its view
-# A slice's registers see the clock at its pin plus the slice's own tree,
-# which its view gives as the shortest and longest clock tree path. The
-# middle of the two is taken as the slice's mean latency.
-set view [open $::env(SLICE_VIEWS)/aclr_slice_slow.lib]
-set text [read $view]
-close $view
-set pattern {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}
-foreach side {min max} {
-  regexp [format $pattern $side] $text -> inner($side)
-}
-set inner_latency [expr { ($inner(min) + $inner(max)) / 2.0 }]
-puts [format "Slice tree from its view: %.3f to %.3f ns, taken as %.3f ns" $inner(min) $inner(max) \
-  $inner_latency]
+source [file join [file dirname [info script]] slice_view_latency.tcl]
+set inner_latency [slice_view_latency $::env(SLICE_VIEWS)/aclr_slice_slow.lib]
 
 proc location_of { inst } {
   set box [$inst getBBox]

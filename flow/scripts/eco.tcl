@@ -19,6 +19,78 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# slice clock offsets
+# The top's tree was balanced on estimated wires, which read the top's own
+# tree about 1 ns slower than extraction and the slice trunks less so, so the
+# slices' registers saw the clock 0.4 to 0.6 ns after the top's. The delay
+# cells ahead of each slice's clock gate are changed one step at a time
+# between a buffer and the three delay cells, until the slice's mean, its
+# pin's arrival plus its view's tree, lies within 50 ps of the top's
+# registers' mean at the slow corner.
+proc clock_driver { iterm } {
+  set output [[$iterm getNet] getFirstOutput]
+  return [expr { $output eq "NULL" ? "NULL" : [$output getInst] }]
+}
+
+proc slice_offset { slice } {
+  global inner_latency top_latency
+  sta::worst_slack_cmd max
+  set pin [sta::get_port_pin_error pin $slice/clk]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr { [sta::time_sta_ui [dict get $arrivals clk slow]] + $inner_latency - $top_latency }]
+}
+
+set slices [lmap inst [$block getInsts] {
+  expr { [[$inst getMaster] getName] eq "aclr_slice" ? [$inst getName] : [continue] }
+}]
+if { [llength $slices] > 0 } {
+  source [file join [file dirname [info script]] slice_view_latency.tcl]
+  set inner_latency [slice_view_latency $::env(SLICE_VIEWS)/aclr_slice_slow.lib]
+  set top_latency [mean_clock_arrival clk slow]
+  set ladder {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  foreach slice [lsort $slices] {
+    set gate [clock_driver [[$block findInst $slice] findITerm clk]]
+    while { [[$gate getMaster] getName] ne "sg13g2_slgcp_1" } {
+      set gate [clock_driver [$gate findITerm A]]
+    }
+    set chain {}
+    set cell [clock_driver [$gate findITerm CLK]]
+    while { $cell ne "NULL" && [lsearch -exact $ladder [[$cell getMaster] getName]] >= 0 } {
+      lappend chain $cell
+      set cell [clock_driver [$cell findITerm A]]
+    }
+    set offset [slice_offset $slice]
+    set before $offset
+    set steps 0
+    while { abs($offset) > 0.05 } {
+      set step [expr { $offset > 0 ? -1 : 1 }]
+      set best {}
+      foreach cell $chain {
+        set name [$cell getName]
+        set now [[$cell getMaster] getName]
+        set next [lindex $ladder [expr { [lsearch -exact $ladder $now] + $step }]]
+        if { $next eq "" } {
+          continue
+        }
+        replace_cell $name $next
+        set trial [slice_offset $slice]
+        replace_cell $name $now
+        if { $best eq "" || abs($trial) < abs([lindex $best 0]) } {
+          set best [list $trial $name $next]
+        }
+      }
+      if { $best eq "" || abs([lindex $best 0]) >= abs($offset) } {
+        break
+      }
+      lassign $best offset name next
+      replace_cell $name $next
+      incr steps
+    }
+    utl::info FLW 924 [format "ECO: %s clock offset %.3f ns, %.3f ns after %d steps on %d delay cells." \
+      $slice $before $offset $steps [llength $chain]]
+  }
+}
+
 # clock pins over the slew limit
 # A tree buffer that reaches a few far sinks round a macro gives them slow
 # edges. Those sinks get a buffer of their own at their centre. The clock

@@ -32,14 +32,15 @@ route_report = $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_report.tcl RUN_L
 
 # closure ECO
 # Sign-off extracts the routed layout of the flow variant base, and the ECO
-# repairs what that extraction shows (clock pins over the slew limit, slew,
-# load and hold), routes the touched nets again and writes the flow variant
-# eco, from which the views, sign-off and the hand-off read.
+# repairs what that extraction shows (at the top early clock leaves and the
+# slices' clock offsets, then clock pins over the slew limit, drivers over
+# their load limit and hold), routes the touched nets again and writes the
+# flow variant eco, from which the views, sign-off and the hand-off read.
 eco = rm -rf $(3) && \
 	signoff run signoff/$(2).toml --only parasitics -D variant=base -j 4 --out $(build)/signoff/$(2)_eco_input ; \
 	$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_PARASITICS=$(build)/signoff/$(2)_eco_input/parasitics ECO_RESULTS=$(3) \
-		ECO_CLOCK_SLEW=0.2 ECO_HOLD_MARGIN=0.03 && \
+		ECO_CLOCK_SLEW=0.15 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 $(4) && \
 	$(1) FLOW_VARIANT=eco do-6_report do-gds
 
 .PHONY: all platform place slice top \
@@ -153,7 +154,7 @@ top-final: platform
 		$(call picture,aclr_engine,6_final,route)
 
 top-eco: platform
-	$(call eco,$(top),aclr_engine,$(top_eco))
+	$(call eco,$(top),aclr_engine,$(top_eco),ECO_LEAF_WINDOW=0.3)
 	LAYOUT_ROUTED=1 LAYOUT_STRIP_IMAGE=$(CURDIR)/runs/aclr_engine_route_strip.png \
 		$(call picture,aclr_engine,6_final,route,eco)
 

@@ -303,8 +303,18 @@ sample and gate distribution stood at the west end and drove 4 mm wires to
 slices 2 and 3 (up to 839 fF). The fences are exclusive, because the placer
 ignores inclusive ones, and keep clear of the west pins, the east pins and
 the south pins mid-die, where the port buffers go. They are removed after
-global placement (``release_fences.tcl``), because the buffers that repair
-inserts belong to no fence and could not be legalised otherwise.
+global placement (``release_fences.tcl``, from ``resize_top.tcl``), because
+the buffers that repair inserts belong to no fence and could not be legalised
+otherwise.
+
+A slice drives its outputs from small cells, about 4.6 kOhm at the slow
+corner in its view, and the register port and the collector stand up to 3 mm
+east of them. Placement estimates such a wire well below its extracted load,
+and in the closure pass repair left slice 2's ``cfg_ack`` with 498 fF and
+5.2 ns from the clock pin, the top's worst path. ``resize_top.tcl``
+(``PRE_RESIZE_TCL``) therefore puts an ``sg13g2_buf_4`` at the pin of every
+slice output that has a load more than 100 um away (374 outputs), before
+repair sizes and extends the nets.
 
 Global placement at the top is routability-driven but not timing-driven.
 With any fence, exclusive or inclusive, the timing-driven mode stopped in its
@@ -576,20 +586,40 @@ variant ``eco``. The views, sign-off and the hand-off read that variant.
        (``signoff run --only parasitics``), and the ECO reads that
        extraction at the slow and fast corners, because the flow's own reads
        the layout faster than sign-off
+   * - Early leaves
+     - top only: every leaf net whose registers' mean clock arrival lies more
+       than 0.3 ns (``ECO_LEAF_WINDOW``) before the mean of all the top's
+       registers gets an ``sg13g2_buf_4`` ahead of its registers, for up to six
+       rounds. The tree stage balanced the leaves on estimated wires, and
+       after extraction the sample input registers saw the clock 0.89 ns early
+   * - Slice clock offsets
+     - top only: the delay cells ahead of each slice gate are changed one step
+       at a time between ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1`` to
+       ``sd3_1`` until the slice's mean (its pin's arrival plus its view's
+       tree) lies within 50 ps of the top's registers' mean. Estimated wires
+       had read the top's own tree about 1 ns slower than extraction and the
+       trunks less so, which left the slices 0.4 to 0.6 ns late
    * - Clock pins
-     - the clock pins whose slew exceeds 0.2 ns at the slow corner (about
-       150 ps at typical, sign-off's limit) get a ``sg13g2_buf_8`` of their own
-       at their centre
-   * - Repair
-     - ``repair_design`` with 5 % margins and hold repair to 0.03 ns, at both
-       corners. New nets have no extracted parasitics, and a setup repair
-       judged them by wire load models, so setup is left as routed
+     - the clock pins whose slew exceeds 0.15 ns at the slow corner
+       (``ECO_CLOCK_SLEW``, sign-off's limit at every corner) get a
+       ``sg13g2_buf_8`` of their own at their centre. The clock port's net and
+       the slice trunks are left alone
+   * - Loads
+     - every driver over its load limit gets the next drive strength of its
+       function, or an ``sg13g2_buf_4`` beside it where the function has no
+       stronger size
+   * - Hold
+     - hold repair to 0.05 ns (``ECO_HOLD_MARGIN``) at both corners. New nets
+       have no extracted parasitics, and a setup repair judged them by wire
+       load models, so setup is left as routed
    * - Legalisation
      - every cell that was not added or resized is locked, so that only new
        and resized cells move
    * - Routing
      - the wires of every net on a new or resized cell are removed, and
        incremental global routing and detailed routing route them again
+   * - Antennas
+     - diode repair and another detailed route, up to three times
    * - Finish
      - fill, supply connections, ``6_1_fill.odb``; ORFS then writes
        ``6_final`` and the GDS of the variant (``do-6_report do-gds``)

@@ -33,7 +33,7 @@ proc leaf_means { leaves } {
   return $means
 }
 
-set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] clock_buffers.tcl]
 set leaves [leaf_latencies]
 set target [expr { [tcl::mathfunc::max {*}[dict values [leaf_means $leaves]]] - $window }]
 set added 0
@@ -45,12 +45,7 @@ for { set round 0 } { $round < 8 } { incr round } {
       continue
     }
     set pins [lmap sink [dict get $leaves $net] { lindex $sink 0 }]
-    set xs [lmap pin $pins { lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1 }]
-    set ys [lmap pin $pins { lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2 }]
-    set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu) }]
-    set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu) }]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
-      -buffer_name clock_delay_$added -net_name clock_delay_${added}_net
+    buffer_at_centre $pins sg13g2_buf_4 clock_delay_$added
     incr added
     set changed 1
   }

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] clock_buffers.tcl]
 
 # parasitics of sign-off's extraction
 # The flow's own extraction reads the routed layout faster than sign-off,
@@ -18,6 +19,39 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# early leaves
+# The tree stage balanced its leaves on estimated wires. After extraction
+# the sample input registers of the top saw the clock 0.89 ns before the
+# registers' mean, against a port skew limit of 0.5 ns. Every leaf net whose
+# registers' mean lies more than ECO_LEAF_WINDOW before the mean of all
+# registers gets a buffer ahead of them, round by round, as in the tree
+# stage. Only the top sets the window.
+if { [env_var_exists_and_non_empty ECO_LEAF_WINDOW] } {
+  set leaf_target [expr { [mean_clock_arrival clk slow] - $::env(ECO_LEAF_WINDOW) }]
+  set leaf_buffers 0
+  for { set round 0 } { $round < 6 } { incr round } {
+    set leaves [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict lappend leaves [$net getName] [list $pin [sta::time_sta_ui [dict get $corners slow]]]
+    }
+    set changed 0
+    dict for {net sinks} $leaves {
+      set times [lmap sink $sinks { lindex $sink 1 }]
+      if { [tcl::mathop::+ {*}$times] / [llength $times] >= $leaf_target } {
+        continue
+      }
+      buffer_at_centre [lmap sink $sinks { lindex $sink 0 }] sg13g2_buf_4 eco_leaf_$leaf_buffers
+      incr leaf_buffers
+      set changed 1
+    }
+    if { !$changed } {
+      break
+    }
+  }
+  utl::info FLW 928 [format "ECO: %d leaf buffers, leaves aimed at %.3f ns or later." $leaf_buffers $leaf_target]
+}
 
 # slice clock offsets
 # The top's tree was balanced on estimated wires, which read the top's own
@@ -91,51 +125,109 @@ if { [llength $slices] > 0 } {
   }
 }
 
-# clock pins over the slew limit
+# clock pins over the slew limit, clock nets over the fanout limit
 # A tree buffer that reaches a few far sinks round a macro gives them slow
-# edges. Those sinks get a buffer of their own at their centre. The clock
+# edges. Those sinks get a buffer of their own, one for each group of them
+# within 150 um, because one buffer at the centre of sinks spread along the
+# strip left them slow again. A clock net with more than 8 sinks, the kit's
+# fanout limit, is split into groups of at most 8 in the same way. The clock
 # port's own net and the slice trunks (dont_touch) are left alone, because a
 # split there would move whole groups against each other.
+proc sink_groups { sinks span size } {
+  set groups {}
+  set group {}
+  foreach sink [lsort -real -index 1 $sinks] {
+    lassign $sink pin x y
+    if { [llength $group] > 0 } {
+      lassign [lindex $group 0] first first_x first_y
+      if { $x - $first_x > $span || abs($y - $first_y) > $span || [llength $group] >= $size } {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $sink
+  }
+  if { [llength $group] > 0 } {
+    lappend groups $group
+  }
+  return $groups
+}
+
 set split 0
 foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
+  if { [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 } {
     continue
   }
+  set sinks {}
   set slow {}
-  set xs {}
-  set ys {}
-  if { [llength [$net getBTerms]] > 0 } {
-    continue
-  }
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch] } {
       continue
     }
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set slew [get_property $pin slew_max_rise]
-    if { $slew > $::env(ECO_CLOCK_SLEW) } {
-      lappend slow $pin
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
+    lassign [$iterm getAvgXY] found x y
+    set sink [list $pin [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    lappend sinks $sink
+    if { [get_property $pin slew_max_rise] > $::env(ECO_CLOCK_SLEW) } {
+      lappend slow $sink
     }
   }
-  if { [llength $slow] == 0 } {
+  if { [llength $sinks] > 8 } {
+    set groups [sink_groups $sinks 1e9 [expr { int(ceil([llength $sinks] / ceil([llength $sinks] / 8.0))) }]]
+  } elseif { [llength $slow] > 0 } {
+    set groups [sink_groups $slow 150.0 8]
+  } else {
     continue
   }
-  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu) }]
-  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu) }]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $slow -location [list $x $y] \
-    -buffer_name eco_clock_$split -net_name eco_clock_${split}_net
-  utl::info FLW 921 "ECO: [llength $slow] clock pins of [$net getName] get a buffer at ($x, $y)."
-  incr split
+  foreach group $groups {
+    buffer_at_centre [lmap sink $group { lindex $sink 0 }] sg13g2_buf_8 eco_clock_$split
+    incr split
+  }
+  utl::info FLW 921 "ECO: [llength $sinks] clock pins of [$net getName], [llength $slow] of them slow, get [llength $groups] buffers."
 }
 
-# hold
-# Only hold is repaired. New nets have no extracted parasitics: a setup
-# repair judged them by wire load models (554 endpoints at -5.5 ns on the
-# reset tree), and repair_design split high-fanout nets into sg13g2_buf_1
-# stages that cost a clock gate's enable 0.8 ns on the slice.
+# drivers over their load limit
+# A few registers and gates drive long nets past their load limit at the
+# slow corner (up to 349 fF against 300 fF on the slice). Each gets the next
+# drive strength of its own function, or a buffer beside it where there is
+# none. That also speeds the paths that start there: one such register began
+# the slice's worst setup path.
+with_output_to_variable report { report_check_types -max_capacitance -violators }
+set upsized 0
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+  set inst [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin]]] getInst]
+  if { ![regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> function strength] } {
+    continue
+  }
+  set stronger {}
+  foreach cell [get_lib_cells ${function}_*] {
+    if { [regexp {_(\d+)$} [get_name $cell] -> size] && $size > $strength } {
+      lappend stronger [list $size [get_name $cell]]
+    }
+  }
+  if { [llength $stronger] == 0 } {
+    set net [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin]]] getNet]
+    set location [list [expr { [[$inst getBBox] xMin] / double($dbu) }] [expr { [[$inst getBBox] yMin] / double($dbu) }]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location \
+      -buffer_name eco_load_$upsized -net_name eco_load_${upsized}_net
+    utl::info FLW 925 "ECO: [$inst getName] over its load limit has no stronger size and gets a buffer."
+    incr upsized
+    continue
+  }
+  set cell [lindex [lsort -integer -index 0 $stronger] 0 1]
+  utl::info FLW 926 "ECO: [$inst getName] over its load limit becomes $cell."
+  replace_cell [$inst getName] $cell
+  incr upsized
+}
+utl::info FLW 927 "ECO: $upsized drivers over their load limit repaired."
+
+# setup by sizing, then hold
+# Setup is repaired by resizing only. New nets have no extracted parasitics:
+# a full setup repair judged them by wire load models (554 endpoints at
+# -5.5 ns on the reset tree), and repair_design split high-fanout nets into
+# sg13g2_buf_1 stages that cost a clock gate's enable 0.8 ns on the slice.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal -skip_size_down
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
 # legalise the changed cells only

@@ -9,9 +9,9 @@ proc slice_view_latency { view } {
   set pattern {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}
   foreach side {min max} {
     if { ![regexp [format $pattern $side] $text -> latency($side)] } {
-      utl::error FLW 930 "$view has no $side clock tree path."
+      utl::error FLW 940 "$view has no $side clock tree path."
     }
   }
-  utl::info FLW 931 [format "Slice tree from its view: %.3f to %.3f ns." $latency(min) $latency(max)]
+  utl::info FLW 941 [format "Slice tree from its view: %.3f to %.3f ns." $latency(min) $latency(max)]
   return [expr { ($latency(min) + $latency(max)) / 2.0 }]
 }

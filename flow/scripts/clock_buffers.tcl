@@ -1,0 +1,11 @@
+# Puts a buffer of the given cell ahead of the given clock pins, at their
+# centre, and names it and its output net after the name given.
+proc buffer_at_centre { pins cell name } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap pin $pins { lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1 }]
+  set ys [lmap pin $pins { lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2 }]
+  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu) }]
+  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu) }]
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+}

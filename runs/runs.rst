@@ -271,3 +271,63 @@ wires.
      - not finished
      -
      - ``closure.rst``
+   * - 26
+     - aclr_engine
+     - placement with slice output buffers (trial, 4 threads)
+     - +0.056
+     - 0
+     - +0.317 / -0.003
+     - 0
+     - not run
+     - 118,925 um2 of cells
+     - ``closure_eco.rst``
+   * - 27
+     - aclr_engine
+     - GDS (variant ``base``, trial), flow's extraction
+     - -0.334
+     - -7.51
+     - -0.795 / -0.358
+     - 0
+     - 0 markers, 0 antenna nets
+     - 172,493 um2 of cells
+     - ``closure_eco.rst``
+   * - 28
+     - aclr_engine
+     - ECO of ``1d2d8a9`` on run 27; sign-off slack, clocks, electrical
+     - -0.129
+     -
+     - -0.091 (fast)
+     - 0
+     - not run
+     -
+     - ``closure_eco.rst``
+   * - 29
+     - aclr_engine
+     - ECO with early leaves, clock groups, loads, hold 0.05 ns, on run 27
+     - -0.082
+     -
+     - +0.043
+     - 0
+     - not run
+     -
+     - ``closure_eco.rst``
+   * - 30
+     - aclr_engine
+     - ECO of ``7e1141c`` (setup by sizing added), on run 27
+     - +0.110
+     -
+     - +0.042
+     - 0
+     - not run
+     -
+     - ``closure_eco.rst``
+   * - 31
+     - aclr_slice
+     - ECO with loads, clock pins above 0.15 ns, hold 0.05 ns, on run 20
+     - +0.130
+     -
+     - +0.028 (fast)
+     - 0
+     - not run
+     -
+     - ``closure_eco.rst``

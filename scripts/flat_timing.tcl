@@ -19,7 +19,7 @@ foreach sram $srams {
 read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(ENGINE_NETLIST)
 link_design aclr_engine
-set copies [get_cells -quiet u_slice*]
+set copies [get_cells -quiet -filter "ref_name == aclr_slice" *]
 if { [llength $copies] != 4 } {
   puts "FAIL flat timing: [llength $copies] slice copies linked"
   exit 1

@@ -20,60 +20,67 @@ straps, over the strip that holds the top's own logic. The strip is in
 
 ## Status
 
-This is not signed off. Both levels were rebuilt in the closure pass and
-repaired by the closure ECO. The slice's whole sign-off run on that layout
-(`signoff run` with `--record`, all three modes at the slow, typical and fast
-corners) ended SIGNOFF OPEN with 26 checks passed and slack, clocks and
-electrical open. The top's whole run had passed 19 checks with slack, clocks
-and electrical open, but its DRC decks were still running when this was
-written, so it has no verdict; the top's drop and power come from a run of
-those two checks after the slice's. Figures come from the runs that
-`runs/closure.rst` records, made with the flow of commit `dd0b7e6`; the RTL
-changed after them only in assertions (specification, RTL freeze). `make
-signoff` has not been run from a clean checkout, so there is no release yet.
+This is not signed off. Release 1.0 is commit `1d2d8a9` (tag `v1.0`), on
+which `make signoff` ran from a clean clone with an empty home folder
+(`runs/release.rst`). In that run the slice ended SIGNOFF OPEN with 25 checks
+passed and slack, clocks and electrical open, and the top ended SIGNOFF FAIL
+with 24 checks passed: its setup missed by 0.154 ns on three endpoints that
+the pending list did not hold, and clocks, electrical, mutants and levels
+were open. DRC and LVS are clean at both levels. The table gives that run's
+figures unless it names another.
 
-| Target | Required | Measured | Source |
+| Target | Required | Release 1.0 | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice -0.135 ns (8 endpoints, detector power to closed sum); top -1.128 ns (slice read data and acknowledge into the register port, slices clocked 0.4 to 0.6 ns late) | `runs/closure.rst` |
-| Hold, every corner | slack >= 0 | slice -0.007 ns (one scan link, fast); top -0.012 ns (one scan port, slow) | same |
-| Slice outline | 1.5:1 at 53% | 1,188.96 x 1,784.16 um core (1.501); 53.3% routed (the project's check allows 51 to 55%) | own level figures |
+| Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice +0.248 ns; top -0.154 ns (MBIST busy flag through the global registers' read multiplexer) | `runs/release.rst` |
+| Hold, every corner | slack >= 0 | slice -0.019 ns (one scan link, fast); top +0.049 ns | same |
+| Slice outline | 1.5:1 at 53% | 1,188.96 x 1,784.16 um core (1.501); 53.4% routed (the project's check allows 51 to 55%) | own level figures |
 | Channels between slices | <= 30 um | 29.76 um | `flow/aclr_engine/config.mk` |
 | Filtered samples per kcycle (full load) | >= 499 | 500 | sign-off bench, run `workload` |
-| Flops behind clock gates | >= 92% | 94.14% on the routed netlists | own check |
+| Flops behind clock gates | >= 92% | 94.14% on the closure pass's routed netlists | own check, `runs/closure.rst` |
 | No SRAM enabled without an access | none | wrapper assertions hold in every bench run; no bench monitor at the macros' pins (sign-off's bench may not reach inside the design) | `runs/closure.rst` |
-| Idle power / full load | <= 15% | 2.6% on the routed closure layouts (7.40 of 282.63 mW) | own check |
-| Partial load / full load | <= 40% | 27.2% (76.84 mW) | own check |
-| Static IR drop per level at full load | <= 0.8% each (1.6% together) | slice 0.25% (VDD), 0.15% (VSS) at 61.7 mW; top 0.47% (VDD), 0.46% (VSS) at 257.7 mW with the four slices; 0.90% together at 1.25 times full load against 2% | `runs/closure.rst` |
-| DRC and LVS | clean | slice clean (kit decks); top not finished in this pass (clean in the first pass) | sign-off runs |
-| Slice size | 17,500 cells (estimate) | 38,665 cells at synthesis without buffers and ties; planned size corrected | `runs/synthesis.rst` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 26 / 17; top 25 / 19 (miss) | sign-off runs, `make check` |
-| Coverage (lines / branches) | 90% / 90% | slice 98.3% / 96.7% | sign-off runs |
-| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks, zero-delay cells with 0.1 ns on flop outputs | `make acceptance` |
+| Idle power / full load | <= 15% | 2.6% on the closure pass's layouts (7.40 of 282.63 mW) | own check, `runs/closure.rst` |
+| Partial load / full load | <= 40% | 27.2% on the closure pass's layouts (76.84 mW) | same |
+| Static IR drop per level at full load | <= 0.8% each (1.6% together) | slice 0.216% (VDD), 0.173% (VSS) at 61.87 mW; top 0.477% (VDD), 0.464% (VSS) at 258.5 mW with the four slices; 0.87% together at 1.25 times full load against 2% | `runs/release.rst` |
+| DRC and LVS | clean | clean at both levels (kit decks) | same |
+| Slice size | 17,500 cells (estimate) | 38,666 logic cells at synthesis without buffers and ties; planned size corrected | `runs/synthesis.rst` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 26 / 17; top 25 / 19 (miss) | same |
+| Coverage (lines / branches) | 90% / 90% | slice 98.3% / 96.7% | same |
+| Clock skew at the registers | <= 0.2 ns | slice 0.899 ns, top 1.369 ns (miss) | own level figures |
+| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on the closure pass's netlists, zero-delay cells with 0.1 ns on flop outputs | `make acceptance`, `runs/closure.rst` |
 
 The RTL is frozen at commit `d132869`; the specification (RTL freeze) lists
 the two assertion changes since, with their reasons.
 
-Closed in this pass: the power grid of both levels (the top's drop from
-2.42% to 0.47%), the top's strip fences and repair margins (setup from
--2.563 ns to -1.128 ns, hold from -0.517 ns to -0.012 ns, antenna nets from 19
-to 0), the top's sign-off reading the routed slice's views, the net names
-that stopped seven checks, the filter's assertion in gate simulation, the
-closure ECO as a flow stage (variant `eco`), the own flat timing and power
-scripts, the acceptance simulation of MBIST and the TAP, and the integration
-notes.
+In the release run the project's flat timing stopped on its first line,
+because its count of slice copies also matched the 374 new slice output
+buffers (`u_slice0_output...`). The check now counts cells of the slice's
+own cell, and run again by hand on the release's data it reads flat setup
+-0.154 ns (the top's path) and slice clock offsets of -0.165, -0.206, -0.139
+and -0.100 ns against a limit of 0.2 ns.
 
-Open, each with its figure in `signoff/pending`: setup and hold at both
-levels as above; the slice's three pins over the load limit; the top's slew,
-load and fanout misses, clock-pin slew and port skew; the clock skew of both
-levels against the specification's 0.2 ns and the slices' clock offset
-against the top (0.4 to 0.6 ns late, because the top balances them to the
-midpoint of the view's clock-tree paths rather than to the slice registers'
-mean); the top's mutant figure; the rule that no SRAM is enabled without an
-access, which has no check at the macros' pins; the top's DRC, LVS, mutant
-and level checks on the closure layout, whose run did not finish; and `make
-signoff` from a clean checkout. The kit's macro models keep their words across a core reset,
-so no simulation shows a word damaged by an asynchronous reset; the
-specification makes the contents undefined and the bench reloads them.
+Closed since the closure pass: the top's worst path (setup from -1.128 ns to
+-0.154 ns, by buffers at the slices' outputs and the slice clock balance in
+the ECO), the slices' late clocks (0.4 to 0.6 ns late before, now within
+0.21 ns), the top's hold (now met), the hand-off SPEF at three corners, and
+the first clean-checkout `make signoff`.
+
+After the release, commit `7e1141c` extended the closure ECO (early clock
+leaves, clock pins grouped by place, fanout splits, drivers over their load
+limit, setup by resizing, hold to 0.05 ns). On a trial top routed with the
+release's flow it met setup (+0.110 ns) and hold (+0.042 ns) and cleared every
+clock and electrical miss; on the release's slice it cleared the clock pin
+but left hold -0.053 ns on 17 detector endpoints and one pin at 324.8 fF
+(`runs/closure_eco.rst`). No whole run has been made of that commit.
+
+Open, each with its figure in `signoff/pending`: setup and hold as above;
+the loads, clock-pin slew, port skew and fanout misses of the release; the
+clock skew of both levels against the specification's 0.2 ns; slice 1's
+clock offset; the top's mutant figure; the rule that no SRAM is enabled
+without an access, which has no check at the macros' pins; and the power
+ratios, gated-flop share and acceptance simulation on the release's
+layouts. The kit's macro models keep their words across a core reset, so no
+simulation shows a word damaged by an asynchronous reset; the specification
+makes the contents undefined and the bench reloads them.
 
 ## Tools
 
@@ -93,7 +100,7 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's later stages; `slice-eco` is the closure ECO on the routed layout (flow variant `eco`), from which the views are written |
 | `make top-synth` to `top-final`, `top-eco`, `top-views` | one stage of the top, in the same order |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics and the constraints of each mode for both levels, in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout to GDS and views, the whole sign-off of each with `--record`, then the project's own scripts and their planted faults; takes hours |
+| `make signoff` | both levels from a clean checkout to GDS and views, the whole sign-off of each with `--record` (the slice's beside the top's flow), the hand-off views, then the project's own scripts and their planted faults; took about five hours for release 1.0 |
 | `make scan-sim`, `four-state`, `flat-timing`, `level-figures`, `power-ratios`, `gated-flops` | the project's own sign-off scripts, each with a `fault-` target that plants a fault it must catch |
 | `make acceptance` | MBIST and TAP acceptance simulation of the routed netlists, with one planted macro fault |
 | `make power-workloads`, `make drop-maps` | sign-off's power and drop for the idle and partial-load runs at both levels, and the drop map of each rail |

@@ -32,7 +32,8 @@ timing run needs the slice's views as well.
    * - Netlist
      - ``LEVEL.v``
    * - Parasitics
-     - ``LEVEL.spef``
+     - ``LEVEL_slow_1p08V_125C.spef``, ``LEVEL_typ_1p20V_25C.spef``,
+       ``LEVEL_fast_1p32V_m40C.spef``, sign-off's own extraction of the layout
    * - Constraints by mode
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``
 

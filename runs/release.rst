@@ -97,6 +97,12 @@ Own checks
    * - clock skew, clk
      - miss: slice 0.899 ns (1.922 to 2.821 ns), top 1.369 ns; reg_clk
        0.064 and jtag_tck 0.114 ns pass
+   * - flops behind clock gates
+     - pass, 94.14 % (19,325 of 20,529)
+   * - idle / full load
+     - pass, 2.6 % (7.44 against 283.29 mW of standard cells)
+   * - partial / full load
+     - pass, 27.2 % (77.09 mW)
    * - flat timing
      - stopped in the run: its count of slice copies matched the 374 slice
        output buffers too and read 378
@@ -123,3 +129,12 @@ session per mode and corner:
 The slices now run slightly early. The ECO balances each slice to its pin's
 arrival plus the middle of its view's clock tree paths, and flat timing reads
 the slice registers' mean about 0.15 ns earlier than that.
+
+Acceptance
+----------
+
+``make acceptance`` ran afterwards on the release's routed netlists (zero
+delay, 0.1 ns on flop outputs) and passed 14 of 14 checks: IDCODE, BYPASS
+and both resets of the TAP, MBIST on all 16 macros, one planted macro fault
+(bit 0 of macro 9 held at 1) read back alone as ``fail 0200``, and a
+workload after BIST whose 32 result beats match the model.

@@ -36,17 +36,17 @@ figures unless it names another.
 | Slice outline | 1.5:1 at 53% | 1,188.96 x 1,784.16 um core (1.501); 53.4% routed (the project's check allows 51 to 55%) | own level figures |
 | Channels between slices | <= 30 um | 29.76 um | `flow/aclr_engine/config.mk` |
 | Filtered samples per kcycle (full load) | >= 499 | 500 | sign-off bench, run `workload` |
-| Flops behind clock gates | >= 92% | 94.14% on the closure pass's routed netlists | own check, `runs/closure.rst` |
+| Flops behind clock gates | >= 92% | 94.14% (19,325 of 20,529) on the routed netlists | own check |
 | No SRAM enabled without an access | none | wrapper assertions hold in every bench run; no bench monitor at the macros' pins (sign-off's bench may not reach inside the design) | `runs/closure.rst` |
-| Idle power / full load | <= 15% | 2.6% on the closure pass's layouts (7.40 of 282.63 mW) | own check, `runs/closure.rst` |
-| Partial load / full load | <= 40% | 27.2% on the closure pass's layouts (76.84 mW) | same |
+| Idle power / full load | <= 15% | 2.6% (7.44 of 283.29 mW of standard cells) | own check |
+| Partial load / full load | <= 40% | 27.2% (77.09 mW) | own check |
 | Static IR drop per level at full load | <= 0.8% each (1.6% together) | slice 0.216% (VDD), 0.173% (VSS) at 61.87 mW; top 0.477% (VDD), 0.464% (VSS) at 258.5 mW with the four slices; 0.87% together at 1.25 times full load against 2% | `runs/release.rst` |
 | DRC and LVS | clean | clean at both levels (kit decks) | same |
 | Slice size | 17,500 cells (estimate) | 38,666 logic cells at synthesis without buffers and ties; planned size corrected | `runs/synthesis.rst` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 26 / 17; top 25 / 19 (miss) | same |
 | Coverage (lines / branches) | 90% / 90% | slice 98.3% / 96.7% | same |
 | Clock skew at the registers | <= 0.2 ns | slice 0.899 ns, top 1.369 ns (miss) | own level figures |
-| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on the closure pass's netlists, zero-delay cells with 0.1 ns on flop outputs | `make acceptance`, `runs/closure.rst` |
+| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on the release's routed netlists, zero-delay cells with 0.1 ns on flop outputs | `make acceptance`, `runs/release.rst` |
 
 The RTL is frozen at commit `d132869`; the specification (RTL freeze) lists
 the two assertion changes since, with their reasons.
@@ -76,9 +76,9 @@ Open, each with its figure in `signoff/pending`: setup and hold as above;
 the loads, clock-pin slew, port skew and fanout misses of the release; the
 clock skew of both levels against the specification's 0.2 ns; slice 1's
 clock offset; the top's mutant figure; the rule that no SRAM is enabled
-without an access, which has no check at the macros' pins; and the power
-ratios, gated-flop share and acceptance simulation on the release's
-layouts. The kit's macro models keep their words across a core reset, so no
+without an access, which has no check at the macros' pins; and sign-off's
+power and drop for the idle and partial workloads, which were last run on
+the closure pass's layouts. The kit's macro models keep their words across a core reset, so no
 simulation shows a word damaged by an asynchronous reset; the specification
 makes the contents undefined and the bench reloads them.
 

@@ -130,6 +130,55 @@ The slices now run slightly early. The ECO balances each slice to its pin's
 arrival plus the middle of its view's clock tree paths, and flat timing reads
 the slice registers' mean about 0.15 ns earlier than that.
 
+The planted faults of the own checks were caught for scan shift, four-state,
+level figures, power ratios and gated flops. The flat timing fault stopped on
+the same count of slice copies. Run by hand with the corrected count, its
+planted load (989 nets of ``u_global_regs`` at 20 times their capacitance)
+reads -21.092 ns, but the worst path starts in slice 0's scheduler
+(``u_slice0/u_scheduler/cfg_ack`` to ``u_reg_port/core_err_q``), and the
+fault target accepts only a path with no end in a slice, so it still fails.
+
+Power and drop per workload
+---------------------------
+
+Sign-off's power and ir checks for the bench's idle and partial-load runs
+(``make power-workloads``, run after ``make signoff`` on the same build),
+typical corner, beside the full-load figures of the whole runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Slice power (mW)
+     - Slice drop, VDD / VSS
+     - Top power (mW)
+     - Top drop, VDD / VSS
+   * - full load
+     - 61.87 (clock 23.44, sequential 19.14, combinational 16.06, SRAM 3.23)
+     - 0.216 % / 0.173 %
+     - 258.5
+     - 0.477 % / 0.464 %
+   * - idle
+     - 0.270 (clock 0.222, SRAM 0.0006)
+     - 0.005 % / 0.004 %
+     - 254.1
+     - 0.476 % / 0.463 %
+   * - partial load
+     - 39.30 (clock 15.65, sequential 12.62, combinational 10.06, SRAM 0.98)
+     - 0.156 % / 0.125 %
+     - 255.6
+     - 0.476 % / 0.463 %
+
+The slice's partial-load bench runs one context pair, as the workload
+defines for one slice. Sign-off counts each slice inside the top with its own
+run's full-load power (247.46 mW for the four) whatever the workload, so the
+top's drop reads as at full load; the top's own cells drew 6.61 mW idle and
+8.17 mW in partial load. The own power check, which annotates every copy with
+its simulated activity, gives the ratios above (2.6 % and 27.2 %). Both
+levels' drop peaks sit where the closure pass found them: the slice's near
+the detector (668.8, 491.7 um), the top's on slice 3's middle row (maps in
+``runs/aclr_slice_drop_vdd.png`` and ``runs/aclr_engine_drop_vdd.png``).
+
 Acceptance
 ----------
 

@@ -76,9 +76,10 @@ Open, each with its figure in `signoff/pending`: setup and hold as above;
 the loads, clock-pin slew, port skew and fanout misses of the release; the
 clock skew of both levels against the specification's 0.2 ns; slice 1's
 clock offset; the top's mutant figure; the rule that no SRAM is enabled
-without an access, which has no check at the macros' pins; and sign-off's
-power and drop for the idle and partial workloads, which were last run on
-the closure pass's layouts. The kit's macro models keep their words across a core reset, so no
+without an access, which has no check at the macros' pins; and the flat
+timing check's planted fault, whose worst path now starts inside a slice.
+Sign-off's power and drop for the idle and partial workloads on the
+release's layouts are in `runs/release.rst`. The kit's macro models keep their words across a core reset, so no
 simulation shows a word damaged by an asynchronous reset; the specification
 makes the contents undefined and the bench reloads them.
 

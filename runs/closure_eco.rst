@@ -116,6 +116,16 @@ size, got a buffer beside them. Sign-off's slack, clocks and electrical
 checks then passed: setup +0.130 ns (the detector's merge count), hold
 +0.028 ns at the fast corner, against -0.135 and -0.007 ns before.
 
+The committed ECO was then run on the release run's routed slice (run 32,
+4 threads). It upsized ``u_detector/power[32]``, ``u_detector/power[33]`` and
+``fanout6343``, found no setup miss and inserted 7 hold buffers. Sign-off's
+clocks check then passed, but hold read -0.053 ns at the fast corner on 17
+endpoints (``u_detector/square_q[9]`` to ``power[10]``), and
+``u_delay_ram1/_272_/Y``, whose net the ECO had rerouted, carried 324.8 fF.
+The new clock buffers' nets have no extracted parasitics when hold is
+repaired, so the repair saw their registers' clocks early; a second
+extraction and hold repair inside the ECO is the next step.
+
 What was not run
 ----------------
 

@@ -331,3 +331,24 @@ wires.
      - not run
      -
      - ``closure_eco.rst``
+   * - 32
+     - aclr_slice
+     - ECO of ``7e1141c`` on the release's routed slice (trial, 4 threads)
+     - met
+     -
+     - -0.053 (fast)
+     - 0
+     - not run
+     -
+     - ``closure_eco.rst``
+   * - 33
+     - both
+     - ``make signoff`` on a clean clone of ``1d2d8a9`` (release 1.0):
+       slice OPEN (25 passed), top FAIL (24 passed)
+     - slice +0.248, top -0.154
+     -
+     - slice -0.019 (fast), top +0.049
+     - 0
+     - 0 (kit decks, both levels)
+     - slice 819,858 um2 (53.4 %), top 173,406 um2 of cells
+     - ``release.rst``, ``signoff.csv``

@@ -58,11 +58,11 @@ own cell, and run again by hand on the release's data it reads flat setup
 -0.154 ns (the top's path) and slice clock offsets of -0.165, -0.206, -0.139
 and -0.100 ns against a limit of 0.2 ns.
 
-Closed since the closure pass: the top's worst path (setup from -1.128 ns to
--0.154 ns, by buffers at the slices' outputs and the slice clock balance in
-the ECO), the slices' late clocks (0.4 to 0.6 ns late before, now within
-0.21 ns), the top's hold (now met), the hand-off SPEF at three corners, and
-the first clean-checkout `make signoff`.
+Since the closure pass the top's setup went from -1.128 ns to -0.154 ns (by
+buffers at the slices' outputs and the slice clock balance in the ECO), the
+slices' clocks from 0.4 to 0.6 ns late to 0.10 to 0.21 ns early, and the
+top's hold is met. Closed: the hand-off SPEF at three corners and the first
+clean-checkout `make signoff`.
 
 After the release, commit `7e1141c` extended the closure ECO (early clock
 leaves, clock pins grouped by place, fanout splits, drivers over their load

@@ -143,15 +143,20 @@ fault-power-ratios: $(own_netlists)
 		| tee $(own_faults)/power.log
 	grep -q "^MISS aclr_engine.power_idle_ratio" $(own_faults)/power.log
 
-# The fault loads only the nets of the top's register decode, so the path it
-# breaks starts and ends in the top.
+# The fault loads only the nets of the top's register decode 20 times. The
+# check must then miss setup by more than 1 ns (the layout itself misses by
+# at most a few tenths), and the worst path of the report must pass through
+# the register decode; it may start in a slice, whose configuration
+# handshake the decode reads.
 fault-flat-timing: $(own_netlists)
 	mkdir -p $(own_faults)/timing
 	python3 -u scripts/plant_fault.py heavy-decode $(call typical_spef,$(ENGINE_SPEF)) $(own_faults)/aclr_engine_heavy.spef
 	$(call flat_timing,func,typ_1p20V_25C,$(SLICE_SPEF),$(own_faults)/aclr_engine_heavy.spef,$(own_faults)/timing) \
 		| tee $(own_faults)/timing.log
 	grep "^MISS aclr_engine.flat_setup_func_typ_1p20V_25C:" $(own_faults)/timing.log \
-		| grep -Ev "(from|to) u_slice[0-3]/" | grep -q " from "
+		| awk '{ for (i = 1; i < NF; i++) if ($$i == "slack") found = $$(i + 1) } END { exit !(found != "" && found < -1.0) }'
+	awk '/^Startpoint/ { paths++ } paths == 1' $(own_faults)/timing/flat_func_typ_1p20V_25C_setup.rpt \
+		| grep -q " u_global_regs/"
 
 fault-level-figures:
 	mkdir -p $(own_faults)

@@ -30,7 +30,7 @@ proc location_of { inst } {
 
 proc latencies {} {
   global inner_latency
-  set found [dict create top [mean_clock_arrival clk slow]]
+  set found [dict create top [flop_clock_mean slow]]
   foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     set pin [sta::get_port_pin_error pin $slice/clk]
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]

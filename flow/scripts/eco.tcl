@@ -80,7 +80,7 @@ set slices [lmap inst [$block getInsts] {
 if { [llength $slices] > 0 } {
   source [file join [file dirname [info script]] slice_view_latency.tcl]
   set inner_latency [slice_view_latency $::env(SLICE_VIEWS)/aclr_slice_slow.lib]
-  set top_latency [mean_clock_arrival clk slow]
+  set top_latency [flop_clock_mean slow]
   set ladder {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   foreach slice [lsort $slices] {
     set gate [clock_driver [[$block findInst $slice] findITerm clk]]

@@ -39,7 +39,8 @@ database first when it is missing or older than its sources.
    * - ``make slice-views``
      - ``build/aclr_slice/views``: ``aclr_slice.lef`` and
        ``aclr_slice_slow.lib``, ``_fast.lib`` and ``_typ.lib`` of the routed
-       slice
+       slice, each with the flip-flops' mean clock arrival in a ``.latency``
+       file beside it
    * - ``make slice-abstract``
      - the same views of the placed slice, in the results folder
    * - ``make top-synth`` to ``top-final``
@@ -527,11 +528,11 @@ are built by the project's scripts.
      - ``post_cts.tcl``
      - as in the slice
 
-A slice's registers see the clock at its pin plus the slice's own tree. The
-slice view gives that tree as its shortest and longest path
-(``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin), and
-the balance takes their mean as the slice's latency. The top's latency is the
-mean arrival at its own registers, as the port budgets use it.
+A slice's flip-flops see the clock at its pin plus the slice's own tree. The
+balance takes the mean arrival at the slice's flip-flops that the view stage
+writes (``aclr_slice_slow.latency``) as the slice's latency, and the mean
+arrival at the top's own flip-flops as the top's, which is how flat timing
+measures the slice clock offsets.
 
 The top's registers span the 4.8 mm strip, and the tree builder roots their
 tree at the middle of the strip and balances the gated branches against the
@@ -573,8 +574,15 @@ Closure ECO
 -----------
 
 The last violations of each level are repaired on its routed layout by
-``eco.tcl`` (``make slice-eco``, ``make top-eco``), which writes the flow
-variant ``eco``. The views, sign-off and the hand-off read that variant.
+``eco.tcl`` (``make slice-eco``, ``make top-eco``) in two rounds. The first
+round repairs the variant ``base`` and writes the variant ``eco1``. The second
+runs the same steps on ``eco1`` and writes the variant ``eco``, which the
+views, sign-off and the hand-off read. The nets that a round adds or reroutes
+have no extracted parasitics while it repairs, so its hold repair sees the
+new clock buffers as unloaded. On the 1.0 release's slice one round left hold
+at -0.053 ns on 17 detector registers behind those buffers, and one rerouted
+net at 324.8 fF against 300 fF. The second round reads sign-off's extraction
+of the first.
 
 .. list-table::
    :header-rows: 1
@@ -582,10 +590,9 @@ variant ``eco``. The views, sign-off and the hand-off read that variant.
    * - Step
      - Action
    * - Parasitics
-     - sign-off extracts the routed layout of the variant ``base``
-       (``signoff run --only parasitics``), and the ECO reads that
-       extraction at the slow and fast corners, because the flow's own reads
-       the layout faster than sign-off
+     - sign-off extracts the round's input layout (``signoff run --only
+       parasitics``), and the ECO reads that extraction at the slow and fast
+       corners, because the flow's own reads the layout faster than sign-off
    * - Early leaves
      - top only: every leaf net whose registers' mean clock arrival lies more
        than 0.3 ns (``ECO_LEAF_WINDOW``) before the mean of all the top's
@@ -595,8 +602,9 @@ variant ``eco``. The views, sign-off and the hand-off read that variant.
    * - Slice clock offsets
      - top only: the delay cells ahead of each slice gate are changed one step
        at a time between ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1`` to
-       ``sd3_1`` until the slice's mean (its pin's arrival plus its view's
-       tree) lies within 50 ps of the top's registers' mean. Estimated wires
+       ``sd3_1`` until the slice's flip-flops' mean (its pin's arrival plus
+       the mean that its view stage measured) lies within 50 ps of the top's
+       flip-flops' mean. Estimated wires
        had read the top's own tree about 1 ns slower than extraction and the
        trunks less so, which left the slices 0.4 to 0.6 ns late
    * - Clock pins
@@ -634,9 +642,14 @@ the fast view gets the slow clock-to-output, which hides hold misses at the
 top. The views are written from ``aclr_slice_views.sdc``, which has the clock,
 its propagation, the derates and ``test_mode`` held at 0, and no driving cell
 or load. ``write_timing_model`` counts the clock port's driving cell into
-every arc, and at the top the real drivers are timed. Each view carries the slice's clock
-latency as the shortest and longest clock tree path of ``clk``, which the top's
-balance reads. The LEF is written with every occupied layer blocked over the
+every arc, and at the top the real drivers are timed. Beside each view the
+stage writes the mean clock arrival at the slice's flip-flops
+(``aclr_slice_CORNER.latency``, in ns), which the top's clock balance and its
+ECO add to the arrival at each slice's clock pin. The midpoint of the view's
+shortest and longest clock tree path (1.761 and 2.617 ns at slow in the 1.0
+release) lay 0.158 ns above the flip-flops' mean (2.031 ns), and the top
+balanced to it clocked the slices 0.10 to 0.21 ns before its own flip-flops
+in flat timing. The LEF is written with every occupied layer blocked over the
 whole slice (``-bloat_occupied_layers``), Metal1 to TopMetal1, so no signal of
 the top crosses a slice.
 

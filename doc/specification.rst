@@ -463,3 +463,10 @@ stand. Its full-load run prints ``FIGURE filtered_samples_per_kcycle``, which is
 1000 times the sum of all bin counts of all contexts over the gate-open cycles,
 measured over at least 16,384 gate-open cycles. Because outputs are paced a
 correct design gives 500, less at most 0.49 for the window's edges.
+
+The kit macros are simulated with the kit's functional models plus a monitor
+on every port's functional and BIST enables (``tb/sram_models.sv``), sampled
+in every core clock cycle. The runs ``idle``, ``access``, ``resets`` and
+``jtag_bist`` fail if any enable is asserted while nothing may access a
+macro: armed in idle, register accesses with no context running, after a core
+reset, and between memory BIST runs.

@@ -21,14 +21,19 @@ synth = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/1_synth.v"
 odb = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/$variant/$stage.odb"
 gds = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/$variant/6_final.gds"
 
+# kit memories: the kit's functional model with a monitor on each port's
+# enables, which the bench reads
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "aclr_slice"

@@ -15,14 +15,19 @@ synth = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/1_synth.v"
 odb = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/$variant/$stage.odb"
 gds = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/$variant/6_final.gds"
 
+# kit memories: the kit's functional model with a monitor on each port's
+# enables, which the bench reads
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # port budgets
 # Every slice input and output is a register at the pin, so the top's

@@ -1,5 +1,15 @@
 `timescale 1ns/1ps
 
+// read by the macro models in tb/sram_models.sv
+package sram_enables;
+  bit clock = 1'b0;
+  bit checking = 1'b0;
+  int ports = 0;
+  longint enabled_cycles = 0;
+  int unexpected_cycles = 0;
+  string first_unexpected = "";
+endpackage
+
 module aclr_engine_tb;
 
   localparam logic [11:0] REG_ENGINE_ID = 12'h800;
@@ -61,6 +71,9 @@ module aclr_engine_tb;
   localparam int JTAG_SHIFT = 1;
   localparam int JTAG_IR = 2;
   localparam int JTAG_DR = 3;
+
+  // ports watched by the macro models
+  localparam int SRAM_PORTS = 4 * 2 * (1 + 2 + 2 + 1);
 
   logic clk;
   logic rst_n;
@@ -258,6 +271,8 @@ module aclr_engine_tb;
     forever #25.0 jtag_tck = ~jtag_tck;
   end
 
+  always @(clk) sram_enables::clock = clk;
+
   // watchdog
   initial begin
     cycle_count = 0;
@@ -278,6 +293,20 @@ module aclr_engine_tb;
       $display("BENCH FAIL too many failures, stopping");
       $finish;
     end
+  endtask
+
+  // sram enables
+  task automatic sram_check_start();
+    sram_enables::unexpected_cycles = 0;
+    sram_enables::first_unexpected = "";
+    sram_enables::checking = 1'b1;
+  endtask
+
+  task automatic sram_check_stop(input string what);
+    sram_enables::checking = 1'b0;
+    if (sram_enables::unexpected_cycles > 0)
+      fail($sformatf("SRAM enabled without an access %s: %0d port cycles, first %s", what,
+                     sram_enables::unexpected_cycles, sram_enables::first_unexpected));
   endtask
 
   function automatic int nth_context(input logic [7:0] enable, input int position);
@@ -955,12 +984,16 @@ module aclr_engine_tb;
   endtask
 
   task automatic test_idle();
+    longint enabled_before;
     load_case("idle");
     core_reset(12);
     monitor_restart();
     ready_low_percent = 0;
+    enabled_before = sram_enables::enabled_cycles;
     configure_case();
+    if (sram_enables::enabled_cycles == enabled_before) fail("coefficient writes of the setup showed no SRAM enable");
     start_case(PAD_NONE);
+    sram_check_start();
     if (trigger_total > 0) begin
       while (trigger_next < trigger_total) @(posedge clk);
       wait_samples(64);
@@ -970,6 +1003,7 @@ module aclr_engine_tb;
     for (int s = 0; s < 4; s++) register_check(slice_register(s, SLICE_STATUS), 32'h0);
     finish_case(1'b1);
     for (int s = 0; s < 4; s++) register_check(slice_register(s, SLICE_STATUS), 32'h0);
+    sram_check_stop("in idle");
     if (beats_seen != 0) fail("idle case produced beats");
   endtask
 
@@ -1264,6 +1298,7 @@ module aclr_engine_tb;
     join
     if (error !== 1'b0) fail("register write held through the core reset was refused");
     if (last_ack_time <= release_time) fail("register write acknowledged during the core reset");
+    sram_check_start();
     register_check(REG_GATE_DELAY, 32'h0000_0123);
     register_check(REG_ENGINE_ID, ENGINE_ID);
     register_check(REG_STATUS, 32'h0);
@@ -1301,9 +1336,12 @@ module aclr_engine_tb;
     register_busy = 1'b0;
     repeat (200) @(posedge clk);
     stream_stop();
+    sram_check_stop("after a core reset");
 
     core_reset_in_bist();
+    sram_check_start();
     slice_access_after_reset();
+    sram_check_stop("in slice accesses around core resets");
 
     // the other resets in mid-traffic
     load_case("partial");
@@ -1341,6 +1379,7 @@ module aclr_engine_tb;
 
     clear_case("register_map");
     monitor_restart();
+    sram_check_start();
 
     // reset values
     register_check(REG_ENGINE_ID, ENGINE_ID);
@@ -1480,6 +1519,8 @@ module aclr_engine_tb;
     register_check(REG_STATUS, STATUS_TRIG_IGNORED);
     register_write(REG_STATUS, STATUS_TRIG_IGNORED);
     register_check(REG_STATUS, 32'h0);
+
+    sram_check_stop("in register accesses with no context running");
 
     // coefficient words on stopped slices
     for (int s = 0; s < 4; s++) begin
@@ -1645,6 +1686,7 @@ module aclr_engine_tb;
 
     clear_case("jtag");
     monitor_restart();
+    sram_check_start();
 
     // instructions
     jtag_move(1'b0);
@@ -1684,6 +1726,7 @@ module aclr_engine_tb;
     register_write(REG_CTX_ENABLE, 32'h0);
 
     // run with everything idle
+    sram_check_stop("before the first memory BIST");
     jtag_mbist(1'b1, captured);
     jtag_mbist(1'b0, captured);
     if (captured[33:32] !== 2'b01 || captured[15:0] !== 16'h0)
@@ -1696,6 +1739,7 @@ module aclr_engine_tb;
     register_write_refused(REG_CONTROL, 32'h1);
     jtag_reset_in_scan(5);
     wait_register(REG_STATUS, STATUS_BIST_BUSY, 32'h0, "memory BIST");
+    sram_check_start();
     register_check(REG_CTX_ENABLE, 32'h0);
     register_check(REG_BIST_RESULT, 32'hFFFF_0000);
     jtag_instruction(IR_MBIST);
@@ -1705,6 +1749,7 @@ module aclr_engine_tb;
     // No March C- can finish within a few TCK cycles, so a capture that shows
     // BUSY must show every done flag cleared by the start.
     for (int idle_cycles = 0; idle_cycles < 8; idle_cycles++) begin
+      sram_check_stop("after a memory BIST");
       jtag_mbist(1'b1, captured);
       if (captured !== {2'b00, 32'hFFFF_0000}) fail($sformatf("MBIST register %h before a repeated start", captured));
       if (idle_cycles > 0) jtag_run(JTAG_MOVE, idle_cycles, 64'h0, 64'h0, data_out);
@@ -1712,6 +1757,7 @@ module aclr_engine_tb;
       if (captured[32] === 1'b1 && captured[31:16] !== 16'h0)
         fail($sformatf("done flags %h while BUSY right after a start", captured[31:16]));
       wait_register(REG_STATUS, STATUS_BIST_BUSY, 32'h0, "repeated memory BIST");
+      sram_check_start();
       register_check(REG_BIST_RESULT, 32'hFFFF_0000);
       jtag_mbist_check({2'b00, 32'hFFFF_0000}, "repeated BIST");
     end
@@ -1728,6 +1774,7 @@ module aclr_engine_tb;
     jtag_mbist_check({2'b10, 32'hFFFF_0000}, "start while armed");
     register_write(REG_CONTROL, 32'h2);
     wait_state(STATE_IDLE, "abort");
+    sram_check_stop("after the memory BIST runs");
 
     // the engine measures correctly after a BIST run
     load_case("one_bin");
@@ -1907,6 +1954,7 @@ module aclr_engine_tb;
     rst_n = 1'b1;
     repeat (8) @(posedge reg_clk);
     idle_checks = 1'b1;
+    if (sram_enables::ports != SRAM_PORTS) fail($sformatf("%0d SRAM ports watched, expected %0d", sram_enables::ports, SRAM_PORTS));
 
     -> test_start;
     @(test_end);

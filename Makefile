@@ -38,22 +38,19 @@ route_report = $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_report.tcl RUN_L
 # flow variant eco1. The nets that a round adds or reroutes have no
 # extracted parasitics while it repairs: on the 1.0 release's slice one round
 # left hold at -0.053 ns behind the new clock buffers, and a rerouted net over
-# its load limit. So sign-off extracts each round's layout and the same ECO
-# runs on it again, three rounds in all. On that slice the second round still
-# added 20 clock buffers and left hold at -0.042 ns on 3 endpoints, after
-# which no clock pin was slow, so the third round repairs hold with every
-# clock net extracted. The third writes the flow variant eco, from which the
-# views, sign-off and the hand-off read.
+# its load limit. So sign-off extracts eco1, and the same ECO runs a second
+# round on it, which writes the flow variant eco, from which the views,
+# sign-off and the hand-off read. A third round made that slice worse (setup
+# -0.057 ns, hold -0.037 ns), because the clock pin rule buffers the inputs of
+# the buffers that the round before added on long tree nets again.
 eco_round = signoff run signoff/$(2).toml --only parasitics -D variant=$(3) -j 4 --out $(build)/signoff/$(2)_$(3)_input ; \
 	$(1) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_PARASITICS=$(build)/signoff/$(2)_$(3)_input/parasitics ECO_RESULTS=$(5) \
 		ECO_CLOCK_SLEW=0.15 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 $(4)
-eco = rm -rf $(3) $(3)1 $(3)2 && \
+eco = rm -rf $(3) $(3)1 && \
 	$(call eco_round,$(1),$(2),base,$(4),$(3)1) && \
 	$(1) FLOW_VARIANT=eco1 do-6_report && \
-	$(call eco_round,$(1),$(2),eco1,$(4),$(3)2) && \
-	$(1) FLOW_VARIANT=eco2 do-6_report && \
-	$(call eco_round,$(1),$(2),eco2,$(4),$(3)) && \
+	$(call eco_round,$(1),$(2),eco1,$(4),$(3)) && \
 	$(1) FLOW_VARIANT=eco do-6_report do-gds
 
 .PHONY: all platform place slice top \

@@ -40,9 +40,7 @@ route_report = $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_report.tcl RUN_L
 # left hold at -0.053 ns behind the new clock buffers, and a rerouted net over
 # its load limit. So sign-off extracts eco1, and the same ECO runs a second
 # round on it, which writes the flow variant eco, from which the views,
-# sign-off and the hand-off read. A third round made that slice worse (setup
-# -0.057 ns, hold -0.037 ns), because the clock pin rule buffers the inputs of
-# the buffers that the round before added on long tree nets again.
+# sign-off and the hand-off read.
 eco_round = signoff run signoff/$(2).toml --only parasitics -D variant=$(3) -j 4 --out $(build)/signoff/$(2)_$(3)_input ; \
 	$(1) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 		ECO_PARASITICS=$(build)/signoff/$(2)_$(3)_input/parasitics ECO_RESULTS=$(5) \

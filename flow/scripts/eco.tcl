@@ -132,7 +132,11 @@ if { [llength $slices] > 0 } {
 # strip left them slow again. A clock net with more than 8 sinks, the kit's
 # fanout limit, is split into groups of at most 8 in the same way. The clock
 # port's own net and the slice trunks (dont_touch) are left alone, because a
-# split there would move whole groups against each other.
+# split there would move whole groups against each other. Only the clock pins
+# of registers and macros count as slow, as sign-off judges them. A slow
+# buffer input shows as delay at the buffer's output, and on the 1.0 slice a
+# later round that buffered the inputs of an earlier round's buffers on long
+# tree nets again added clock stages and broke setup and hold.
 proc sink_groups { sinks span size } {
   set groups {}
   set group {}
@@ -153,6 +157,10 @@ proc sink_groups { sinks span size } {
   return $groups
 }
 
+set register_clocks [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  dict set register_clocks [get_full_name $pin] 1
+}
 set split 0
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 } {
@@ -168,7 +176,8 @@ foreach net [$block getNets] {
     lassign [$iterm getAvgXY] found x y
     set sink [list $pin [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
     lappend sinks $sink
-    if { [get_property $pin slew_max_rise] > $::env(ECO_CLOCK_SLEW) } {
+    if { [dict exists $register_clocks [get_full_name $pin]] &&
+         [get_property $pin slew_max_rise] > $::env(ECO_CLOCK_SLEW) } {
       lappend slow $sink
     }
   }

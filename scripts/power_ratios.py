@@ -17,8 +17,11 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), 
 PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
 PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(ROOT, "build/platform/ihp-sg13g2"))
 SRAMS = ["RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
+# The bench counts the enable monitors that its own macro models carry, so
+# those replace the kit's macro files; the kit's cores stay.
 SRAM_MODELS = [os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog", name + ".v") for name in
-               ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal"] + SRAMS]
+               ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal"]] + [
+               os.path.join(ROOT, "tb/sram_models.sv")]
 MACROS = SRAMS + ["aclr_slice"]
 RUNS = ["workload", "idle", "partial"]
 COPIES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]

@@ -608,10 +608,13 @@ of the first.
        had read the top's own tree about 1 ns slower than extraction and the
        trunks less so, which left the slices 0.4 to 0.6 ns late
    * - Clock pins
-     - the clock pins whose slew exceeds 0.15 ns at the slow corner
-       (``ECO_CLOCK_SLEW``, sign-off's limit at every corner) get a
-       ``sg13g2_buf_8`` of their own at their centre. The clock port's net and
-       the slice trunks are left alone
+     - the clock pins of registers and macros whose slew exceeds 0.15 ns at
+       the slow corner (``ECO_CLOCK_SLEW``, sign-off's limit at every corner)
+       get an ``sg13g2_buf_8`` for each group within 150 um, and a clock net
+       with more than 8 sinks is split into groups of at most 8. A slow clock
+       buffer input is left alone, because it shows as delay at the buffer's
+       output, and buffering it again in a later round only added stages.
+       The clock port's net and the slice trunks are left alone
    * - Loads
      - every driver over its load limit gets the next drive strength of its
        function, or an ``sg13g2_buf_4`` beside it where the function has no

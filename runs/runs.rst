@@ -352,3 +352,36 @@ wires.
      - 0 (kit decks, both levels)
      - slice 819,858 um2 (53.4 %), top 173,406 um2 of cells
      - ``release.rst``, ``signoff.csv``
+   * - 34
+     - both
+     - ``7f3b100`` to ``b94f6e1``: two-round ECO, views, both levels' whole
+       sign-off, hand-off and own checks, from the release's routed slice:
+       slice OPEN (27 passed), top OPEN (27 passed)
+     - slice +0.014, top +0.123
+     -
+     - slice -0.042 (fast), top +0.054
+     - 0
+     - 0 (kit decks, both levels)
+     - slice 822,086 um2, top 177,090 um2 of cells
+     - ``eco_rounds.rst``, ``signoff.csv``
+   * - 35
+     - aclr_slice
+     - third ECO round on run 34's slice (trial, 8 threads)
+     - -0.057
+     -
+     - -0.037
+     - 0
+     - not run
+     -
+     - ``eco_rounds.rst``
+   * - 36
+     - aclr_slice
+     - two-round ECO of ``a4133a6`` (register and macro clock pins only) on
+       the release's routed slice (trial, 4 threads)
+     - +0.155
+     -
+     - +0.050
+     - 0
+     - not run
+     -
+     - ``eco_rounds.rst``

@@ -20,68 +20,65 @@ straps, over the strip that holds the top's own logic. The strip is in
 
 ## Status
 
-This is not signed off. Release 1.0 is commit `1d2d8a9` (tag `v1.0`), on
-which `make signoff` ran from a clean clone with an empty home folder
-(`runs/release.rst`). In that run the slice ended SIGNOFF OPEN with 25 checks
-passed and slack, clocks and electrical open, and the top ended SIGNOFF FAIL
-with 24 checks passed: its setup missed by 0.154 ns on three endpoints that
-the pending list did not hold, and clocks, electrical, mutants and levels
-were open. DRC and LVS are clean at both levels. The table gives that run's
-figures unless it names another.
+This is not signed off. Release 1.0 is commit `1d2d8a9` (tag `v1.0`, record
+`runs/release.rst`). The latest run of both levels is run 34, of commit
+`b94f6e1` (`runs/eco_rounds.rst`): the closure ECO in two rounds on
+sign-off's extraction, the slices' clock latency from their flip-flops'
+mean, and the bench's monitor of the macros' enables. It reused the release
+run's slice up to routing, whose flow is unchanged, and ran every later
+stage, both levels' whole sign-off with `--record`, the hand-off views and
+the own checks; it is not a clean-checkout `make signoff`. The slice ended
+SIGNOFF OPEN with 27 checks passed and slack open, the top SIGNOFF OPEN with
+27 passed and clocks and levels open. DRC and LVS are clean at both levels.
+The table gives run 34's figures unless it names another.
 
-| Target | Required | Release 1.0 | Source |
+| Target | Required | Run 34 | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice +0.248 ns; top -0.154 ns (MBIST busy flag through the global registers' read multiplexer) | `runs/release.rst` |
-| Hold, every corner | slack >= 0 | slice -0.019 ns (one scan link, fast); top +0.049 ns | same |
-| Slice outline | 1.5:1 at 53% | 1,188.96 x 1,784.16 um core (1.501); 53.4% routed (the project's check allows 51 to 55%) | own level figures |
+| Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice +0.014 ns; top +0.123 ns | `runs/eco_rounds.rst` |
+| Hold, every corner | slack >= 0 | slice -0.042 ns (fast, 3 endpoints behind the ECO's clock buffers); top +0.054 ns | same |
+| Slice outline | 1.5:1 at 53% | 1,188.96 x 1,784.16 um core (1.501); 53.5% routed (the project's check allows 51 to 55%) | own level figures |
 | Channels between slices | <= 30 um | 29.76 um | `flow/aclr_engine/config.mk` |
 | Filtered samples per kcycle (full load) | >= 499 | 500 | sign-off bench, run `workload` |
 | Flops behind clock gates | >= 92% | 94.14% (19,325 of 20,529) on the routed netlists | own check |
-| No SRAM enabled without an access | none | wrapper assertions hold in every bench run; no bench monitor at the macros' pins (sign-off's bench may not reach inside the design) | `runs/closure.rst` |
-| Idle power / full load | <= 15% | 2.6% (7.44 of 283.29 mW of standard cells) | own check |
-| Partial load / full load | <= 40% | 27.2% (77.09 mW) | own check |
-| Static IR drop per level at full load | <= 0.8% each (1.6% together) | slice 0.216% (VDD), 0.173% (VSS) at 61.87 mW; top 0.477% (VDD), 0.464% (VSS) at 258.5 mW with the four slices; 0.87% together at 1.25 times full load against 2% | `runs/release.rst` |
+| No SRAM enabled without an access | none | no enable at any of the 48 macro ports in the bench's checked windows (idle, register accesses, after a core reset, between memory BIST runs), on RTL and both levels' netlists | sign-off bench and gatesim |
+| Idle power / full load | <= 15% | 2.7% (7.76 of 285.81 mW of standard cells), with the check's fixed bench models after the run | own check |
+| Partial load / full load | <= 40% | 27.3% (78.09 mW), as above | own check |
+| Static IR drop per level at full load | <= 0.8% each (1.6% together) | slice 0.221% (VDD), 0.176% (VSS) at 62.24 mW; top 0.480% (VDD), 0.467% (VSS) at 260.73 mW with the four slices | `runs/eco_rounds.rst` |
 | DRC and LVS | clean | clean at both levels (kit decks) | same |
 | Slice size | 17,500 cells (estimate) | 38,666 logic cells at synthesis without buffers and ties; planned size corrected | `runs/synthesis.rst` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 26 / 17; top 25 / 19 (miss) | same |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 26 / 17; top 27 / 20 | sign-off |
 | Coverage (lines / branches) | 90% / 90% | slice 98.3% / 96.7% | same |
-| Clock skew at the registers | <= 0.2 ns | slice 0.899 ns, top 1.369 ns (miss) | own level figures |
-| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on the release's routed netlists, zero-delay cells with 0.1 ns on flop outputs | `make acceptance`, `runs/release.rst` |
+| Clock skew at the registers | <= 0.2 ns | slice 1.187 ns, top 1.066 ns (miss) | own level figures |
+| Slice clock offsets (flat) | <= 0.2 ns | -0.094 to -0.154 ns | own flat timing |
+| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on run 34's routed netlists | `make acceptance` |
 
 The RTL is frozen at commit `d132869`; the specification (RTL freeze) lists
 the two assertion changes since, with their reasons.
 
-In the release run the project's flat timing stopped on its first line,
-because its count of slice copies also matched the 374 new slice output
-buffers (`u_slice0_output...`). The check now counts cells of the slice's
-own cell, and run again by hand on the release's data it reads flat setup
--0.154 ns (the top's path) and slice clock offsets of -0.165, -0.206, -0.139
-and -0.100 ns against a limit of 0.2 ns.
+Since release 1.0 the top's setup went from -0.154 to +0.123 ns, its
+clock-pin slew, loads and fanout misses are gone, its port skew fell from
+0.666 to 0.512 ns, and its mutants rose from 25 to 27 of 30. Flat timing now
+meets setup (+0.014 ns) and every slice clock offset. The slice's loads and
+clock-pin slew are met, but its hold went from -0.019 to -0.042 ns: its
+ECO's second round buffered the inputs of the first round's clock buffers
+on long tree nets again, which delayed the detector's clock.
 
-Since the closure pass the top's setup went from -1.128 ns to -0.154 ns (by
-buffers at the slices' outputs and the slice clock balance in the ECO), the
-slices' clocks from 0.4 to 0.6 ns late to 0.10 to 0.21 ns early, and the
-top's hold is met. Closed: the hand-off SPEF at three corners and the first
-clean-checkout `make signoff`.
+After run 34, commit `a4133a6` counts only the clock pins of registers and
+macros as slow in the ECO, as sign-off does. A trial of it on the same slice
+at 4 threads met setup (+0.155 ns) and hold (+0.050 ns) with clocks,
+electrical and antennas clean (sign-off's checks on that layout). No whole
+run of it has been made, so HEAD's ECO differs from the one that made
+run 34.
 
-After the release, commit `7e1141c` extended the closure ECO (early clock
-leaves, clock pins grouped by place, fanout splits, drivers over their load
-limit, setup by resizing, hold to 0.05 ns). On a trial top routed with the
-release's flow it met setup (+0.110 ns) and hold (+0.042 ns) and cleared every
-clock and electrical miss; on the release's slice it cleared the clock pin
-but left hold -0.053 ns on 17 detector endpoints and one pin at 324.8 fF
-(`runs/closure_eco.rst`). No whole run has been made of that commit.
-
-Open, each with its figure in `signoff/pending`: setup and hold as above;
-the loads, clock-pin slew, port skew and fanout misses of the release; the
-clock skew of both levels against the specification's 0.2 ns; slice 1's
-clock offset; the top's mutant figure; the rule that no SRAM is enabled
-without an access, which has no check at the macros' pins; and the flat
-timing check's planted fault, whose worst path now starts inside a slice.
-Sign-off's power and drop for the idle and partial workloads on the
-release's layouts are in `runs/release.rst`. The kit's macro models keep their words across a core reset, so no
-simulation shows a word damaged by an asynchronous reset; the specification
-makes the contents undefined and the bench reloads them.
+Open, each with its figure in `signoff/pending`: the slice's hold; the top's
+port skew on one port register (`u_core_reset/meta_q`, 0.512 ns against
+0.5 ns) and with it the levels check; the clock skew of both levels against
+the specification's 0.2 ns; flat hold inside the slices. The power ratio
+check stopped in run 34, because it still simulated the kit's macro files,
+on which the new bench fails; with the bench's own macro models it was run
+again on run 34's data. The kit's macro models keep their words across a
+core reset, so no simulation shows a word damaged by an asynchronous reset;
+the specification makes the contents undefined and the bench reloads them.
 
 ## Tools
 
@@ -98,7 +95,7 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 | `make place` | synthesis and placement of the slice, its timing views, then the top |
 | `make slice`, `make top` | each level from placement through clock tree, routing, fill, GDS and its timing views |
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-abstract` | one stage of the slice, from the saved database of the stage before |
-| `make slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's later stages; `slice-eco` is the closure ECO on the routed layout (flow variant `eco`), from which the views are written |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's later stages; `slice-eco` is the closure ECO on the routed layout, in two rounds on sign-off's extraction (flow variants `eco1` and `eco`), from which the views are written |
 | `make top-synth` to `top-final`, `top-eco`, `top-views` | one stage of the top, in the same order |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics and the constraints of each mode for both levels, in `build/handoff/` |
 | `make signoff` | both levels from a clean checkout to GDS and views, the whole sign-off of each with `--record` (the slice's beside the top's flow), the hand-off views, then the project's own scripts and their planted faults; took about five hours for release 1.0 |

@@ -22,7 +22,10 @@ from synthesis (08:00 to 09:10), the top's whole sign-off with ``--record``,
 twice to bring the pending list up to the layouts at hand (commits
 ``311a5e6`` and ``b94f6e1``), after sign-off's slack, clocks and electrical
 checks on each level's ECO output, because a pending row under which
-nothing fails is itself a failure. Those commits and ``4d65c7d`` and
+nothing fails is itself a failure. The top was started twice before and
+stopped both times, first for a third ECO round of the slice and then when
+that round was dropped (below); neither start reached routing, and run 34's
+top is the one started at 08:00. Those commits and ``4d65c7d`` and
 ``c35a1f4`` (manual, bench) change no input of the flow, and the
 records below are of ``b94f6e1``.
 

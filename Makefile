@@ -162,7 +162,7 @@ top-final: platform
 		$(call picture,aclr_engine,6_final,route)
 
 top-eco: platform
-	$(call eco,$(top),aclr_engine,$(top_eco),ECO_LEAF_WINDOW=0.3)
+	$(call eco,$(top),aclr_engine,$(top_eco),ECO_LEAF_WINDOW=0.3 ECO_CLOCK_SIZING=1)
 	LAYOUT_ROUTED=1 LAYOUT_STRIP_IMAGE=$(CURDIR)/runs/aclr_engine_route_strip.png \
 		$(call picture,aclr_engine,6_final,route,eco)
 

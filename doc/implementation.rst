@@ -607,6 +607,13 @@ of the first.
        flip-flops' mean. Estimated wires
        had read the top's own tree about 1 ns slower than extraction and the
        trunks less so, which left the slices 0.4 to 0.6 ns late
+   * - Slow tree nets
+     - top only (``ECO_CLOCK_SIZING``): the driver of every clock net with a
+       sink slew above 0.15 ns at the slow corner is sized up one step at a
+       time, to ``sg13g2_buf_16`` at most. In run 34 the reset synchroniser's
+       leaf crossed 2.1 mm of the strip from one ``sg13g2_buf_4`` with a
+       0.75 ns edge, which left it 0.512 ns behind the port registers' mean.
+       Sizing keeps the routed wire, so its extracted parasitics still hold
    * - Clock pins
      - the clock pins of registers and macros whose slew exceeds 0.15 ns at
        the slow corner (``ECO_CLOCK_SLEW``, sign-off's limit at every corner)

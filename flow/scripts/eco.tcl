@@ -125,6 +125,53 @@ if { [llength $slices] > 0 } {
   }
 }
 
+# slow tree nets
+# A tree buffer that drives a long net gives every sink on it a slow edge,
+# and the delay adds up in the stages below. In run 34 the top's reset
+# synchroniser hung on a 2.1 mm leaf net from one sg13g2_buf_4 with a
+# 0.75 ns edge, 0.51 ns behind the mean of the port registers against a
+# limit of 0.5 ns. The driver of such a net is sized up one step a time, to
+# sg13g2_buf_16 at most, before any sink is buffered. Sizing keeps the routed
+# wire and its extracted parasitics, so each step is judged as sign-off will
+# see it. Only the top sets ECO_CLOCK_SIZING.
+if { [env_var_exists_and_non_empty ECO_CLOCK_SIZING] } {
+  set sized 0
+  for { set round 0 } { $round < 3 } { incr round } {
+    set changed 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 } {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        continue
+      }
+      set inst [$driver getInst]
+      if { [$inst isDoNotTouch] || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> strength] ||
+           $strength >= 16 } {
+        continue
+      }
+      set slew 0.0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set slew [expr { max($slew, [get_property $pin slew_max_rise]) }]
+        }
+      }
+      if { $slew <= $::env(ECO_CLOCK_SLEW) } {
+        continue
+      }
+      replace_cell [$inst getName] sg13g2_buf_[expr { $strength * 2 }]
+      incr sized
+      set changed 1
+    }
+    if { !$changed } {
+      break
+    }
+  }
+  utl::info FLW 929 "ECO: $sized sizing steps on clock tree drivers."
+}
+
 # clock pins over the slew limit, clock nets over the fanout limit
 # A tree buffer that reaches a few far sinks round a macro gives them slow
 # edges. Those sinks get a buffer of their own, one for each group of them

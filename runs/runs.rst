@@ -385,3 +385,26 @@ wires.
      - not run
      -
      - ``eco_rounds.rst``
+   * - 37
+     - aclr_slice
+     - two-round ECO of ``a4133a6`` on the release's routed slice (trial,
+       8 threads, the thread count of ``make signoff``); the second round
+       changed nothing
+     - +0.155
+     -
+     - +0.050
+     - 0
+     - not run
+     -
+     - ``port_skew.rst``
+   * - 38
+     - aclr_engine
+     - second ECO round of ``c9974cd`` (slow tree nets sized up) on run 34's
+       top after its first round (trial, 4 threads): port skew 0.270 ns
+     - +0.064
+     -
+     - +0.089
+     - 0
+     - not run
+     -
+     - ``port_skew.rst``

@@ -152,3 +152,113 @@ change was made for them in this pass. Mutant 16 shows a weakness of the
 bench: the rule that no SRAM is enabled without an access is checked only as
 the wrappers' MEN rule, not against the accesses. The miss stands in
 ``signoff/pending`` as ``aclr_engine:mutants``.
+
+Enable monitor and the last survivors
+-------------------------------------
+
+The top's mutant check stood at 27 of 30 of all mutants and 20 of 20 of the
+control draw, with mutants 4, 17 and 27 surviving. A run on commit
+``ef52b21`` gave the same figures and survivors in 520 s. Two bench changes
+answer mutants 17 and 27, and the check now gives 29 of 30 and 20 of 20.
+
+The model of each slice's coefficient macro counts the rising edges at its
+clock pin, which is the slice clock, and notes the edge at which its
+functional port is accessed. It finds its slice in its own instance path. The
+count is taken in the model because the bench does not reach into the design,
+and the mutant check simulates a flattened netlist in which the slices have
+no ports left. The run ``access`` now starts with a core reset, then writes
+and reads one coefficient word of each slice in turn, each time after the
+slice clock has been stopped for 32 cycles.
+
+The specification (Clock gating) runs a slice clock for 16 cycles after its
+last activity and after the core reset. The core leaves reset at the second
+core edge after ``rst_n`` rises, so each slice clock must give 16 edges after
+that edge, and the enable register beside its gate may add one. A
+coefficient read stays pending until its word has passed the slice's output
+register and the core has taken it, two edges after the macro read, so at
+least 18 edges follow the read. A write may still be made at the edge at
+which the core takes its answer, so at least 16 edges follow it. Once the
+handshake has ended the clock gives at most 17 more edges and stops. The RTL
+gives 17 edges after the core reset, 17 after each write and 20 after each
+read.
+
+Each BIST port's monitor now also watches ``BIST_EN``, which may be high only
+while the memory BIST runs. It counts in every window in which no macro may
+be accessed, and a new window covers the core reset that ``resets`` applies
+in the middle of a memory BIST run, from the assertion of ``rst_n`` to just
+before its release. The interface specification has ``rst_n`` clear every
+slice register asynchronously, so a collar's ``bist_mode`` falls with the
+reset. Mutant 27 keeps it high until the next slice edge, which the monitor's
+sample at the following falling core edge sees.
+
+Mutant 4 survives. It passes a register request to slice 2 while that
+slice's clock enable is still low. The enable is set at the same edge, so the
+request still meets the first gated edge and the access completes one cycle
+sooner. The interface specification (Where requests meet) says only that the
+clock controller starts the slice clock and that the access completes, and
+gives no latency. The hold after the access is the same, so nothing that is
+specified tells this mutant from the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Before
+     - After
+   * - 4
+     - ``slice_clock_on[2]`` stuck at 1 where a slice request waits for it
+     - survived
+     - survived
+   * - 17
+     - bit 2 of the next value of ``gen_slice[3].hold`` stuck at 0
+     - survived
+     - caught by ``access``, with 9 edges on slice 3 after the core reset,
+       9 after the write and 12 after the read
+   * - 27
+     - ``u_slice3.u_delay_ram1.bist_mode`` never reset
+     - survived
+     - caught by ``resets``, with ``BIST_EN`` high at that macro's port A in
+       the core reset
+
+Each new check failed on a broken copy of the RTL or of the models, built
+and run outside sign-off and never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Run
+     - Failures
+   * - ``HOLD_CYCLES`` of 12
+     - ``access``
+     - 13 edges after the core reset on every slice, 13 after each write and
+       16 after each read
+   * - ``hold`` never counted down
+     - ``access``
+     - 101 edges after the core reset, a running clock before each access and
+       100 edges after each handshake
+   * - ``bist_mode`` of every delay line without reset
+     - ``resets``
+     - ``BIST_EN`` high at 16 ports in the core reset during the memory BIST
+   * - slice clock monitor's enable tied low
+     - ``access``
+     - no coefficient macro access seen on any slice
+   * - a second slice clock monitor in the trace macro
+     - ``access``
+     - each slice watched by 2 monitors
+
+The bench still has nine runs, and ``access`` now ends at 294 us instead of
+283 us. The commands and their outcome lines were::
+
+    signoff run signoff/aclr_engine.toml --only bench -j 3 --out build/signoff/bench_top
+    PASS  bench        14 of 14 items passed, 30 s
+
+    signoff run signoff/aclr_slice.toml --only bench -j 3 --out build/signoff/bench_slice
+    PASS  bench        12 of 12 items passed, 30 s
+
+    signoff run signoff/aclr_engine.toml --only mutants -j 3 --out build/signoff/mutants_top
+    PASS  mutants      2 of 2 items passed, 456 s
+
+The mutant items read 96.667% (29 of 30 caught) for all mutants and 100%
+(20 of 20 caught, 1 other proved equivalent) for the control draw.

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// read by the macro models in tb/sram_models.sv
+// shared with the macro models in tb/sram_models.sv
 package sram_enables;
   bit clock = 1'b0;
   bit checking = 1'b0;
@@ -8,6 +8,12 @@ package sram_enables;
   longint enabled_cycles = 0;
   int unexpected_cycles = 0;
   string first_unexpected = "";
+endpackage
+
+package slice_clocks;
+  int monitors [0:3] = '{0, 0, 0, 0};
+  longint edges [0:3] = '{0, 0, 0, 0};
+  longint access_edge [0:3] = '{0, 0, 0, 0};
 endpackage
 
 module aclr_engine_tb;
@@ -208,6 +214,7 @@ module aclr_engine_tb;
   logic [2:0] held_tid;
   logic held_tlast;
   int reset_edges;
+  longint release_edges [0:3];
 
   // ready control
   int ready_low_percent;
@@ -305,7 +312,7 @@ module aclr_engine_tb;
   task automatic sram_check_stop(input string what);
     sram_enables::checking = 1'b0;
     if (sram_enables::unexpected_cycles > 0)
-      fail($sformatf("SRAM enabled without an access %s: %0d port cycles, first %s", what,
+      fail($sformatf("SRAM enable or BIST_EN high without an access %s: %0d port cycles, first %s", what,
                      sram_enables::unexpected_cycles, sram_enables::first_unexpected));
   endtask
 
@@ -758,6 +765,8 @@ module aclr_engine_tb;
   endtask
 
   // core reset
+  // The core leaves reset at the second core edge after rst_n rises, through
+  // its two-stage synchroniser, and each slice's clock count is taken there.
   task automatic core_reset(input int cycles);
     @(posedge clk);
     #(clock_period_ns * 0.31);
@@ -766,7 +775,65 @@ module aclr_engine_tb;
     repeat (cycles) @(posedge clk);
     #(clock_period_ns * 0.43);
     rst_n = 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    for (int s = 0; s < 4; s++) release_edges[s] = slice_clocks::edges[s];
+    repeat (2) @(posedge clk);
+  endtask
+
+  // slice clock hold
+  // A slice clock gives 16 edges after the core has left reset, and the
+  // enable register beside its gate may add one before the clock stops.
+  task automatic slice_clock_hold_after_reset();
+    longint count;
+    repeat (100) @(negedge clk);
+    for (int s = 0; s < 4; s++) begin
+      count = slice_clocks::edges[s] - release_edges[s];
+      if (count < 16 || count > 17)
+        fail($sformatf("slice %0d clock gave %0d edges after the core reset, expected 16 or 17", s, count));
+    end
+  endtask
+
+  task automatic slice_clock_stopped(input int slice, input string what);
+    longint start;
+    @(negedge clk);
+    start = slice_clocks::edges[slice];
+    repeat (32) @(negedge clk);
+    if (slice_clocks::edges[slice] != start) fail($sformatf("slice %0d clock runs %s", slice, what));
+  endtask
+
+  // A coefficient read stays pending until its word has passed the slice's
+  // output register and the core has taken it, two edges after the macro
+  // read, so at least 18 edges follow that read. A write may still be made at
+  // the edge at which the core takes its answer, so at least 16 follow it.
+  // Once the handshake has ended the clock gives at most 17 more.
+  task automatic slice_clock_hold_after_access(input int slice, input logic write, input int least);
+    logic [11:0] address;
+    logic [31:0] data;
+    string what;
+    longint start;
+    longint handshake_end;
+    longint after_access;
+    longint after_handshake;
+    address = coefficient_address(slice, 100 + slice);
+    data = 32'h0000_C100 + 32'(slice);
+    what = write ? "coefficient write" : "coefficient read";
+    slice_clock_stopped(slice, {"before a ", what});
+    start = slice_clocks::edges[slice];
+    slice_clocks::access_edge[slice] = start;
+    if (write) register_write(address, data);
+    else register_check(address, data);
+    @(negedge clk);
+    handshake_end = slice_clocks::edges[slice];
+    repeat (100) @(negedge clk);
+    after_access = slice_clocks::edges[slice] - slice_clocks::access_edge[slice];
+    after_handshake = slice_clocks::edges[slice] - handshake_end;
+    if (slice_clocks::access_edge[slice] <= start)
+      fail($sformatf("slice %0d coefficient macro not accessed in a %s", slice, what));
+    else if (after_access < least)
+      fail($sformatf("slice %0d clock gave %0d edges after a %s, expected at least %0d", slice, after_access, what, least));
+    if (after_handshake > 17)
+      fail($sformatf("slice %0d clock gave %0d edges after a %s had ended, expected at most 17", slice, after_handshake, what));
   endtask
 
   // vector case steps
@@ -1202,10 +1269,14 @@ module aclr_engine_tb;
     #(clock_period_ns * 0.41);
     rst_n = 1'b0;
     shadow_reset();
+
+    // the reset clears the collars at once, so no BIST_EN may stay high into it
+    sram_check_start();
     repeat (9) @(posedge clk);
     register_lock();
     @(negedge reg_clk);
     #2.3;
+    sram_check_stop("in a core reset during a memory BIST");
     rst_n = 1'b1;
     register_submit(ACCESS_ACCEPT, 1'b1, coefficient_address(3, 200), 32'h0000_5A3C, 32'h0);
     register_busy = 1'b0;
@@ -1379,6 +1450,16 @@ module aclr_engine_tb;
 
     clear_case("register_map");
     monitor_restart();
+
+    // slice clock hold
+    core_reset(12);
+    slice_clock_hold_after_reset();
+    for (int s = 0; s < 4; s++) begin
+      slice_clock_hold_after_access(s, 1'b1, 16);
+      slice_clock_hold_after_access(s, 1'b0, 18);
+      slice_clock_stopped(s, "after accesses");
+    end
+
     sram_check_start();
 
     // reset values
@@ -1955,6 +2036,8 @@ module aclr_engine_tb;
     repeat (8) @(posedge reg_clk);
     idle_checks = 1'b1;
     if (sram_enables::ports != SRAM_PORTS) fail($sformatf("%0d SRAM ports watched, expected %0d", sram_enables::ports, SRAM_PORTS));
+    for (int s = 0; s < 4; s++)
+      if (slice_clocks::monitors[s] != 1) fail($sformatf("slice %0d clock watched by %0d monitors", s, slice_clocks::monitors[s]));
 
     -> test_start;
     @(test_end);

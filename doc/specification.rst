@@ -469,4 +469,8 @@ on every port's functional and BIST enables (``tb/sram_models.sv``), sampled
 in every core clock cycle. The runs ``idle``, ``access``, ``resets`` and
 ``jtag_bist`` fail if any enable is asserted while nothing may access a
 macro: armed in idle, register accesses with no context running, after a core
-reset, and between memory BIST runs.
+reset, and between memory BIST runs. The same monitor fails on a macro's
+``BIST_EN`` held high in those windows and during a core reset that comes in
+mid-BIST. The coefficient macro's model also counts its slice's clock edges,
+and the run ``access`` checks the clock hold of each slice after a core reset
+and after a register access to a stopped slice.

@@ -26,7 +26,12 @@ global_route -start_incremental
 # registers' mean, against a port skew limit of 0.5 ns. Every leaf net whose
 # registers' mean lies more than ECO_LEAF_WINDOW before the mean of all
 # registers gets a buffer ahead of them, round by round, as in the tree
-# stage. Only the top sets the window.
+# stage. The registers of one leaf net are buffered in groups within 150 um.
+# In run 39 a single buffer at the centre of five sample distribution
+# registers spread along the strip drove 0.49 pF at 657 ps of edge at the
+# typical corner. It came in the last round, whose new nets have no
+# extracted parasitics, so no later step saw it. Only the top sets the
+# window.
 if { [env_var_exists_and_non_empty ECO_LEAF_WINDOW] } {
   set leaf_target [expr { [mean_clock_arrival clk slow] - $::env(ECO_LEAF_WINDOW) }]
   set leaf_buffers 0
@@ -42,8 +47,14 @@ if { [env_var_exists_and_non_empty ECO_LEAF_WINDOW] } {
       if { [tcl::mathop::+ {*}$times] / [llength $times] >= $leaf_target } {
         continue
       }
-      buffer_at_centre [lmap sink $sinks { lindex $sink 0 }] sg13g2_buf_4 eco_leaf_$leaf_buffers
-      incr leaf_buffers
+      set placed [lmap sink $sinks {
+        lassign [[sta::sta_to_db_pin [lindex $sink 0]] getAvgXY] found x y
+        list [lindex $sink 0] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]
+      }]
+      foreach group [sink_groups $placed 150.0 8] {
+        buffer_at_centre [lmap sink $group { lindex $sink 0 }] sg13g2_buf_4 eco_leaf_$leaf_buffers
+        incr leaf_buffers
+      }
       set changed 1
     }
     if { !$changed } {
@@ -184,26 +195,6 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SIZING] } {
 # buffer input shows as delay at the buffer's output, and on the 1.0 slice a
 # later round that buffered the inputs of an earlier round's buffers on long
 # tree nets again added clock stages and broke setup and hold.
-proc sink_groups { sinks span size } {
-  set groups {}
-  set group {}
-  foreach sink [lsort -real -index 1 $sinks] {
-    lassign $sink pin x y
-    if { [llength $group] > 0 } {
-      lassign [lindex $group 0] first first_x first_y
-      if { $x - $first_x > $span || abs($y - $first_y) > $span || [llength $group] >= $size } {
-        lappend groups $group
-        set group {}
-      }
-    }
-    lappend group $sink
-  }
-  if { [llength $group] > 0 } {
-    lappend groups $group
-  }
-  return $groups
-}
-
 set register_clocks [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   dict set register_clocks [get_full_name $pin] 1

@@ -596,9 +596,13 @@ of the first.
    * - Early leaves
      - top only: every leaf net whose registers' mean clock arrival lies more
        than 0.3 ns (``ECO_LEAF_WINDOW``) before the mean of all the top's
-       registers gets an ``sg13g2_buf_4`` ahead of its registers, for up to six
-       rounds. The tree stage balanced the leaves on estimated wires, and
-       after extraction the sample input registers saw the clock 0.89 ns early
+       registers gets an ``sg13g2_buf_4`` ahead of each group of its registers
+       within 150 um, for up to six rounds. The tree stage balanced the leaves
+       on estimated wires, and after extraction the sample input registers saw
+       the clock 0.89 ns early. One buffer for a whole leaf drove five sample
+       distribution registers spread along the strip in run 39: 0.49 pF and a
+       657 ps edge at the typical corner, which no later step saw, because the
+       new net had no extracted parasitics
    * - Slice clock offsets
      - top only: the delay cells ahead of each slice gate are changed one step
        at a time between ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1`` to

@@ -408,3 +408,37 @@ wires.
      - not run
      -
      - ``port_skew.rst``
+   * - 39
+     - both
+     - clean ``make signoff`` of ``ef52b21`` (bench of ``6b452eb``): slice
+       PASS (28 passed), top FAIL on clock-pin slew (656.7 ps on 3 pins
+       behind one early-leaf buffer); records lost with the machine
+     - slice +0.155, top +0.056
+     -
+     - slice +0.050, top +0.063 (fast)
+     - 0
+     - 0 (kit decks, both levels)
+     - slice 820,011 um2 of cells
+     - ``clean_signoff.rst``
+   * - 40
+     - aclr_engine
+     - two-round ECO of ``c9e63cd`` (early leaves buffered in groups) on run
+       39's routed top (trial, 8 threads); clocks 33 of 33 pass
+     - +0.060
+     -
+     - +0.056 (fast)
+     - 0
+     - not run
+     -
+     - ``clean_signoff.rst``
+   * - 41
+     - both
+     - clean ``make signoff`` of ``c9e63cd``: slice PASS (28 passed), top
+       PASS (29 passed), hand-off and own checks
+     - slice +0.155, top +0.060
+     -
+     - slice +0.050, top +0.056 (fast)
+     - 0
+     - 0 (kit decks, both levels)
+     - slice 820,011 um2, top 177,067 um2 of cells
+     - ``clean_signoff.rst``, ``signoff.csv``

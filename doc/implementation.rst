@@ -667,6 +667,16 @@ in flat timing. The LEF is written with every occupied layer blocked over the
 whole slice (``-bloat_occupied_layers``), Metal1 to TopMetal1, so no signal of
 the top crosses a slice.
 
+``write_abstract_lef`` gives the pins no antenna values, and without them the
+top's antenna check passes over every net that ends on a slice input. So
+``pin_antenna.tcl`` adds them to the LEF: each signal pin gets the gate area
+(``ANTENNAGATEAREA``) of the cell inputs on its net inside the slice and the
+diffusion area (``ANTENNADIFFAREA``) of its drivers and diodes, summed from the
+kit's cell LEF. An input pin carries 0.11 to 2.90 um2 of gate, an output pin
+0.71 to 8.06 um2 of diffusion (run 41's slice). The metal of those nets inside
+the slice is not given (no ``ANTENNAPARTIALMETALAREA``), since the slice's own
+antenna check covers it. The top's views get their values the same way.
+
 Constraints
 -----------
 

@@ -41,6 +41,12 @@ Each timing view is written in a session of its own with one corner loaded,
 because a session with several corners gives the fast view the slow corner's
 clock-to-output delays.
 
+Every signal pin of each abstract carries the gate area (``ANTENNAGATEAREA``)
+and diffusion area (``ANTENNADIFFAREA``) that it reaches inside the level, so
+the chip's antenna check covers the nets that end on the block's pins. The
+metal inside the level is not given, because the level's own antenna check
+has covered it.
+
 Pins
 ----
 

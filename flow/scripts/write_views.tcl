@@ -23,6 +23,7 @@ utl::info FLW 944 [format "Mean clock arrival at the flip-flops at %s: %.4f ns."
 
 # abstract
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+source [file join [file dirname [info script]] pin_antenna.tcl]
 
 # clock latency seen by the top
 report_clock_min_period

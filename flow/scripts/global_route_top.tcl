@@ -25,10 +25,11 @@ proc add_diode { net x y } {
 }
 
 # diodes at the slice edges
-# The slice's abstract carries no antenna values, so the router cannot see
-# that a long top net ends on a slice input's gate, or that a slice output
-# charges the gates that it drives. Every such net gets a diode beside the
-# slice pin or beside each gate, and legalisation then finds it a site.
+# A long top net ends on a slice input's gate, and a slice output charges the
+# gates that it drives. The slice's abstract gives the pins' gate and
+# diffusion areas but not the metal inside the slice, so every such net gets a
+# diode beside the slice pin or beside each gate, and legalisation then finds
+# it a site.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach slice [$block getInsts] {
   if { [[$slice getMaster] getName] ne "aclr_slice" } {

@@ -30,7 +30,7 @@ include scripts/checks_own.mk
 # if any of them failed.
 .PHONY: signoff own-faults
 own-faults: fault-scan-sim fault-four-state fault-flat-timing fault-level-figures \
-	fault-power-ratios fault-gated-flops
+	fault-power-ratios fault-gated-flops fault-tap-release
 
 signoff:
 	$(MAKE) slice-synth slice $(signoff_slice)/1_synth.v

@@ -92,7 +92,9 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # The falling-edge flops of the TAP (jtag_tdo) hold 0 in Test-Logic-Reset,
 # and the TAP leaves that state only at a rising edge after jtag_trst_n is
 # released. The release therefore has a full jtag_tck period to reach them,
-# not the half period that follows the input delay.
+# not the half period that follows the input delay. The testbench checks
+# this at the pins after every release (tap_release_check), and its run
+# resets releases the TAP once while jtag_tck is high.
 set_multicycle_path -setup 2 -from [get_ports jtag_trst_n] -fall_to [get_clocks jtag_tck]
 set_multicycle_path -hold 1 -from [get_ports jtag_trst_n] -fall_to [get_clocks jtag_tck]
 

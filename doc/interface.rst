@@ -418,6 +418,11 @@ Where requests meet
    * - Coefficient, ``CTX_ENABLE`` or ``CONTROL`` access while the memory
        BIST runs
      - refused with ``reg_err``
+   * - Coefficient access to a stopped slice accepted in the core cycle in
+       which a memory BIST start is taken
+     - not refused; a read returns an undefined word and a write may be
+       lost, both with ``reg_err`` low, so the host must not start the
+       memory BIST while a register access is outstanding
    * - Integrator and collector on one trace macro
      - the integrator has priority and its read-modify-write is never split;
        the collector's read waits

@@ -474,3 +474,13 @@ reset, and between memory BIST runs. The same monitor fails on a macro's
 mid-BIST. The coefficient macro's model also counts its slice's clock edges,
 and the run ``access`` checks the clock hold of each slice after a core reset
 and after a register access to a stopped slice.
+
+The multicycle on the release of ``jtag_trst_n`` relies on ``jtag_tdo``
+holding 0 after every release until the falling ``jtag_tck`` edge that follows
+the first rising edge, and the testbench checks this at the top's pins. The
+run ``resets`` releases the TAP twice in mid-scan with ``jtag_tms`` low, once
+at a falling edge and once while ``jtag_tck`` is high, and fails unless the
+check has seen both releases and a falling edge ahead of the first rising one.
+A planted fault in which ``jtag_tdo`` takes ``jtag_tdi`` in Test-Logic-Reset
+must make that run fail, in sign-off's faults check and in
+``make fault-tap-release``.

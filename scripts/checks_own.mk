@@ -46,7 +46,8 @@ typical_spef = $(subst CORNER,typ_1p20V_25C,$(1))
 slow_spef = $(subst CORNER,slow_1p08V_125C,$(1))
 
 .PHONY: own-checks scan-sim four-state flat-timing level-figures power-ratios gated-flops \
-	fault-scan-sim fault-four-state fault-flat-timing fault-level-figures fault-power-ratios fault-gated-flops
+	fault-scan-sim fault-four-state fault-flat-timing fault-level-figures fault-power-ratios fault-gated-flops \
+	fault-tap-release
 
 own-checks: scan-sim four-state flat-timing level-figures power-ratios gated-flops
 
@@ -166,3 +167,26 @@ fault-level-figures:
 		LIBERTY="$(check_libs)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(check_srams),$(check_libs)/$(sram)_slow_1p08V_125C.lib)" \
 		$(own_openroad) scripts/level_figures.tcl | tee $(own_faults)/level_figures.log
 	grep -q "^MISS aclr_slice.utilisation" $(own_faults)/level_figures.log
+
+# The fault makes the TAP's jtag_tdo flop take jtag_tdi at a falling edge in
+# Test-Logic-Reset. The bench's resets run on that RTL must then fail in its
+# TAP release check, which covers the multicycle on jtag_trst_n.
+tap_fault := $(own_faults)/tap_release
+tap_fault_rtl = $(filter-out rtl/top/aclr_jtag_tap.sv,$(shell python3 -c \
+	'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+tap_fault_models := $(foreach model,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(model).v) tb/sram_models.sv
+
+fault-tap-release:
+	mkdir -p $(tap_fault)
+	patch -s -o $(tap_fault)/aclr_jtag_tap.sv rtl/top/aclr_jtag_tap.sv < tests/cases/faults/tap_release.patch
+	grep -q "jtag_tdo <= jtag_tdi" $(tap_fault)/aclr_jtag_tap.sv
+	python3 scripts/cell_models.py $(stdcell_liberty) $(tap_fault)/cells.sv
+	verilator --binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL --timescale 1ns/1ps \
+		-j $(OWN_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(tap_fault)/obj \
+		--top-module aclr_engine_tb -o bench $(tap_fault)/cells.sv $(tap_fault_models) $(tap_fault_rtl) $(tap_fault)/aclr_jtag_tap.sv \
+		tb/aclr_engine_tb.sv > $(tap_fault)/build.log 2>&1
+	$(tap_fault)/obj/bench +test=resets +period_ns=7.14 | tee $(tap_fault)/resets.log
+	grep -q "^BENCH FAIL TAP release: jtag_tdo is 1 a nanosecond after a falling jtag_tck edge ahead of the first rising edge" \
+		$(tap_fault)/resets.log
+	! grep -q "^BENCH PASS" $(tap_fault)/resets.log

@@ -89,6 +89,13 @@ scheme = "qualified"
 from = ["u_reg_port.cross_addr_q", "u_reg_port.cross_we_q", "u_reg_port.cross_wdata_q", "u_reg_port.core_rdata_q", "u_reg_port.core_err_q"]
 reason = "request words and answers held stable by the four-phase handshake and sampled under its synchronised request or acknowledge"
 
+# the multicycle from jtag_trst_n to the falling jtag_tck edge rests on
+# jtag_tdo holding 0 until the TAP leaves Test-Logic-Reset, which the bench's
+# TAP release check watches in the resets run
+[[fault]]
+patch = "tests/cases/faults/tap_release.patch"
+fails = "bench:run/test=resets"
+
 [power]
 workload = "$workload"
 # the five taps of each rail on TopMetal2, drawn by supply_taps.tcl

@@ -255,6 +255,16 @@ module aclr_engine_tb;
   int jtag_pause_bit;
   logic jtag_shifting;
   logic jtag_was_shifting;
+
+  // tap reset release window
+  localparam int RELEASE_CLOSED = 0;
+  localparam int RELEASE_OPEN = 1;
+  localparam int RELEASE_RISEN = 2;
+  int release_window = RELEASE_CLOSED;
+  int tap_releases = 0;
+  int tap_moving_releases = 0;
+  int tap_early_falls = 0;
+  int tap_release_checks = 0;
   logic register_wire_busy;
   logic idle_checks;
 
@@ -964,6 +974,53 @@ module aclr_engine_tb;
     jtag_was_shifting = jtag_shifting;
   end
 
+  // tap reset release
+  // The top's constraints give the release of jtag_trst_n a full jtag_tck
+  // period to reach the falling-edge flops (a multicycle of 2). That holds
+  // only while jtag_tdo keeps its reset value from the release up to the
+  // falling edge after the first rising edge, so every change and every edge
+  // in that window is checked.
+  task automatic tap_release_check(input string when);
+    tap_release_checks++;
+    if (jtag_tdo !== 1'b0)
+      fail($sformatf("TAP release: jtag_tdo is %b %s, where it must still hold 0", jtag_tdo, when));
+  endtask
+
+  always @(posedge jtag_trst_n) begin
+    tap_releases++;
+    if (jtag_tms === 1'b0) tap_moving_releases++;
+    release_window = RELEASE_OPEN;
+    tap_release_check("at the release of jtag_trst_n");
+  end
+
+  always @(negedge jtag_trst_n) release_window = RELEASE_CLOSED;
+
+  always @(posedge jtag_tck) begin
+    if (release_window == RELEASE_OPEN) begin
+      tap_release_check("at the first rising jtag_tck edge after the release");
+      release_window = RELEASE_RISEN;
+    end
+  end
+
+  // The value just before the closing edge is the last one that must hold.
+  // A falling edge ahead of the first rising edge is checked a nanosecond
+  // after it.
+  always @(negedge jtag_tck) begin
+    if (release_window == RELEASE_RISEN) begin
+      tap_release_check("just before the falling jtag_tck edge after the first rising edge");
+      release_window = RELEASE_CLOSED;
+    end else if (release_window == RELEASE_OPEN) begin
+      tap_early_falls++;
+      #1.0;
+      if (release_window == RELEASE_OPEN) tap_release_check("a nanosecond after a falling jtag_tck edge ahead of the first rising edge");
+    end
+  end
+
+  always @(jtag_tdo) begin
+    if (release_window == RELEASE_OPEN) tap_release_check("on a change ahead of the first rising jtag_tck edge after the release");
+    if (release_window == RELEASE_RISEN) tap_release_check("on a change between the first rising jtag_tck edge after the release and the next falling edge");
+  end
+
   task automatic jtag_run(input int kind, input int bits, input logic [63:0] tms, input logic [63:0] data_in,
                           output logic [63:0] data_out);
     jtag_kind = kind;
@@ -1023,7 +1080,7 @@ module aclr_engine_tb;
   endtask
 
   // reset in a DR scan, then IDCODE
-  task automatic jtag_reset_in_scan(input int bits_before);
+  task automatic jtag_reset_in_scan(input int bits_before, input logic release_high);
     logic [63:0] data_out;
     jtag_instruction(IR_BYPASS);
     jtag_run(JTAG_SHIFT, 3 + bits_before, 64'b001, 64'hFFFF_FFFF_FFFF_FFFF, data_out);
@@ -1034,9 +1091,19 @@ module aclr_engine_tb;
       @(posedge jtag_tck);
       if (jtag_tdo !== 1'b0) fail("jtag_tdo not zero during jtag_trst_n");
     end
-    @(negedge jtag_tck);
-    jtag_tms <= 1'b0;
-    jtag_trst_n = 1'b1;
+
+    // Released with jtag_tck high, a falling edge comes before the first
+    // rising one, with jtag_tms low and jtag_tdi high as in Shift-DR.
+    if (release_high) begin
+      #7.9;
+      jtag_tms = 1'b0;
+      jtag_tdi = 1'b1;
+      jtag_trst_n = 1'b1;
+    end else begin
+      @(negedge jtag_tck);
+      jtag_tms <= 1'b0;
+      jtag_trst_n = 1'b1;
+    end
     @(posedge jtag_tck);
     if (jtag_tdo !== 1'b0) fail("jtag_tdo not zero in Test-Logic-Reset");
     jtag_idcode_check();
@@ -1337,6 +1404,10 @@ module aclr_engine_tb;
     logic error;
     logic [33:0] captured;
     realtime release_time;
+    int releases_before;
+    int moving_before;
+    int early_falls_before;
+    int checks_before;
 
     // core reset in the middle of a measurement
     jtag_move(1'b0);
@@ -1420,13 +1491,25 @@ module aclr_engine_tb;
     configure_case();
     register_write(slice_register(3, SLICE_FREQ1), 32'h0BAD_CAFE);
     start_case(PAD_NONE);
-    jtag_reset_in_scan(9);
+    releases_before = tap_releases;
+    moving_before = tap_moving_releases;
+    checks_before = tap_release_checks;
+    jtag_reset_in_scan(9, 1'b0);
     register_port_reset(1'b1, 1, 1'b1, slice_register(3, SLICE_FREQ0), 32'h1234_5678, 32'h1234_5678);
     register_port_reset(1'b1, 2, 1'b0, slice_register(3, SLICE_FREQ1), 32'h0, 32'h0BAD_CAFE);
     register_port_reset(1'b0, 3, 1'b1, slice_register(3, SLICE_FREQ0), 32'h8765_4321, 32'h8765_4321);
     register_port_reset(1'b1, 5, 1'b0, REG_ENGINE_ID, 32'h0, ENGINE_ID);
-    jtag_reset_in_scan(20);
+    early_falls_before = tap_early_falls;
+    jtag_reset_in_scan(20, 1'b1);
     finish_case(1'b1);
+
+    // the release check must have seen both mid-traffic releases
+    if (tap_releases - releases_before != 2 || tap_moving_releases - moving_before != 2)
+      fail($sformatf("TAP release: %0d releases, %0d with jtag_tms low, expected 2 of each",
+                     tap_releases - releases_before, tap_moving_releases - moving_before));
+    if (tap_early_falls == early_falls_before) fail("TAP release: no falling jtag_tck edge came before the first rising edge");
+    if (tap_release_checks - checks_before < 7)
+      fail($sformatf("TAP release: checked %0d times, expected at least 7", tap_release_checks - checks_before));
   endtask
 
   // accesses to stopped slices, each request on another phase of reg_clk against clk
@@ -1818,7 +1901,7 @@ module aclr_engine_tb;
     register_read_refused(coefficient_address(1, 5));
     register_write_refused(coefficient_address(2, 5), 32'h0000_0505);
     register_write_refused(REG_CONTROL, 32'h1);
-    jtag_reset_in_scan(5);
+    jtag_reset_in_scan(5, 1'b0);
     wait_register(REG_STATUS, STATUS_BIST_BUSY, 32'h0, "memory BIST");
     sram_check_start();
     register_check(REG_CTX_ENABLE, 32'h0);
@@ -2043,6 +2126,9 @@ module aclr_engine_tb;
     @(test_end);
 
     repeat (100) @(posedge clk);
+    if (tap_releases == 0 || tap_release_checks == 0) fail("TAP release: jtag_trst_n was never released or never checked");
+    $display("TAP release checks %0d over %0d releases, %0d with jtag_tms low, %0d falling edges ahead of the first rising edge",
+             tap_release_checks, tap_releases, tap_moving_releases, tap_early_falls);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures in test %s", failures, test_name);
     $finish;

@@ -158,3 +158,59 @@ Second review
        the running state as well as the enables. An ``ABORT`` command ends a
        measurement that waits for triggers.
      - bench run ``sweeps`` and ``jtag_bist``
+
+Clock trees from the sinks
+--------------------------
+
+The plan of the clock trees built from their sinks (implementation manual,
+Slice clock tree from the sinks and Top clock tree from the sinks) was
+reviewed before its first run against the requirements and the plan alone.
+The review found the top's spine sound in arm lengths and delay, and did not
+check the enable timing of cloned gates, which the top's trial measured
+(+0.40 ns of setup or more at global routing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With the slice's root at (597, 826) um and the first split in y,
+       three H-tree buffers fell inside the middle macro pair, and level-3
+       arms crossed it where no layer can carry them. Routed round it, one
+       arm grew to about 1,270 um against its cousin's 276 um, 352 ps of
+       skew at slow.
+     - serious
+     - Three region trees (north of the pair, west strip, south band) fed
+       from a root in the west strip, no node on the pair or its halo, and
+       every path from the root to a tap drawn to the same 1.86 mm of wire.
+     - slice tree trials 1 to 4 (record Slice clock tree trials); the south
+       band still came 0.06 ns after the north once routed
+   * - Below one gate, a leaf of 2 flops took 0.428 ns and 8 full leaves
+       0.524 to 0.549 ns, 71 to 121 ps against the 60 ps budget, so the
+       total reached 211 to 241 ps.
+     - serious
+     - Each gate drives a trim cell, a driver, branches and leaves, sized
+       from their measured delays with delay cells allowed at every level,
+       and each stage's trim cell and driver set against one target.
+     - slice tree trials 2 and 4: 0.239 ns routed on sign-off's extraction;
+       spread inside far-flung gate groups (0.127 ns) remains, and the
+       slice's skew stays pending
+   * - No buffer matches the clock gate's delay into its load within 20 ps
+       at slow (the nearest is about 40 ps faster), so the stand-ins of
+       ungated flops could not meet their budget.
+     - minor
+     - The stand-ins are sized like the other cells, and the trim cell
+       behind each makes up the difference; a gate with its enable tied
+       high was not used, since it would count ungated flops as gated.
+     - slice tree trial 2 (stage targets met at the tree stage, 0.157 ns)
+   * - The slice's clock power was scaled by switched load, but the cells'
+       internal energy does not scale with load; a bottom-up estimate gave
+       15.3 mW against the plan's 12.5 mW.
+     - minor
+     - Clock power is taken from the timer's clock group for run 41 and the
+       trials alike, at the typical corner and one activity.
+     - slice tree trials 2 and 4 (6.6 and 6.7 mW against run 41's 16.0 mW
+       at global routing); the workload's activity was not applied

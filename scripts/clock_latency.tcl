@@ -3,10 +3,25 @@ foreach lib $::env(LIBERTY) {
   read_liberty $lib
 }
 read_db $::env(ODB)
-read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
+
+# parasitics
+# Sign-off's extraction (SPEF) where a routed layout has one. Before routing,
+# the flow's own estimate from placement or from the global routes
+# (PARASITICS = placement or global_routing), on the platform's wires or on
+# a clock wire given as ohm and fF per um (CLOCK_WIRE).
+if { [info exists ::env(SPEF)] } {
+  read_spef $::env(SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if { [info exists ::env(CLOCK_WIRE)] } {
+    lassign $::env(CLOCK_WIRE) ohms femtofarads
+    set_wire_rc -clock -resistance [expr { $ohms / 1e3 }] -capacitance [expr { $femtofarads / 1e3 }]
+  }
+  estimate_parasitics -$::env(PARASITICS)
+}
 
 set block [ord::get_db_block]
 set dbu [expr { double([$block getDbUnitsPerMicron]) }]
@@ -201,6 +216,40 @@ foreach sink $sinks {
   }
 }
 
+# port registers
+# Registers that a data input reaches or that reach an output, as for port
+# skew. The reset and the test controls are left out, since they reach
+# every flop.
+proc register_of { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  return [expr { $iterm eq "NULL" ? "" : [[$iterm getInst] getName] }]
+}
+
+set controls [get_ports {rst_n test_mode scan_en}]
+set inputs [lmap port [all_inputs -no_clocks] { expr { [lsearch -exact $controls $port] < 0 ? $port : [continue] } }]
+set port_registers [dict create]
+foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [register_of [get_property $path endpoint]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [register_of [get_property $path startpoint]] 1
+}
+set port_latencies {}
+foreach sink $sinks {
+  if { [dict exists $port_registers [lindex $sink 0]] } {
+    lappend port_latencies [lindex $sink 2]
+  }
+}
+set all_latencies [lmap sink $sinks { lindex $sink 2 }]
+set mean [expr { [tcl::mathop::+ {*}$all_latencies] / [llength $all_latencies] }]
+puts "port registers [summary $port_latencies]"
+puts [format "port skew %.3f ns from the registers' mean of %.3f ns" \
+  [expr { max([tcl::mathfunc::max {*}$port_latencies] - $mean, $mean - [tcl::mathfunc::min {*}$port_latencies]) }] $mean]
+
+# clock pin slew
+set slews [lmap pin [all_registers -clock_pins] { get_property $pin slew_max }]
+puts [format "clock pin slew at most %.0f ps" [expr { 1e3 * [tcl::mathfunc::max {*}$slews] }]]
+
 # by region
 set regions [dict create]
 foreach sink $sinks {
@@ -343,6 +392,11 @@ if { $level eq "aclr_engine" } {
     puts [format "slice %s clk %.3f ns, %s, centre %.0f %.0f" [$inst getName] \
       [arrival_ns [get_pins [$inst getName]/clk]] [gate_of [[$inst findITerm clk] getNet]] $x $y]
   }
+}
+
+# The wire comparison needs an extraction.
+if { ![info exists ::env(SPEF)] } {
+  exit
 }
 
 # wire parasitics of long clock nets

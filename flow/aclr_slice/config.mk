@@ -68,6 +68,17 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(scripts)/post_cts.tcl
 
+# CLOCK_PLAN = sinks builds the tree from its sinks instead, as derived in
+# the implementation manual under Slice clock tree from the sinks. The
+# builder is then given only the port's net, which has one sink, so it adds
+# nothing. CTS_ARGS replaces the two settings above, so its flags repeat them.
+CLOCK_PLAN ?= builder
+ifeq ($(CLOCK_PLAN),sinks)
+export PRE_CTS_TCL = $(scripts)/clock_tree_slice.tcl
+export CTS_ARGS = -clk_nets clk -sink_clustering_enable -sink_clustering_size 8 \
+                  -distance_between_buffers 100 -buf_list sg13g2_buf_4
+endif
+
 # repair margins
 # Sign-off's extraction at maximum RC read the routed slice 0.31 ns slower
 # than the flow's own, and its hold 0.05 ns worse at the fast corner, so

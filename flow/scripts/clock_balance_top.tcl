@@ -68,6 +68,23 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} gate $::root_pins {
   dict set tails $slice [list $::root_net [list $gate]]
 }
 
+# slice reserve
+# With SLICE_DELAY_RESERVE set, every slice gate first gets those cells ahead
+# of it, so that the latest slice has delay cells too and the ECO can step
+# any slice either way along its ladder once sign-off has extracted the
+# trunks.
+if { [env_var_exists_and_non_empty SLICE_DELAY_RESERVE] } {
+  foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    foreach cell $::env(SLICE_DELAY_RESERVE) {
+      lassign [dict get $tails $slice] net loads
+      set location [location_of [[lindex $loads 0] getInst]]
+      set input [[delay_ahead $net $loads $cell $location ${slice}_delay] findITerm A]
+      dict set tails $slice [list [$input getNet] [list $input]]
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # balance
 # Every group gets delay cells beside the clock port until its registers see
 # the clock as late as the latest group's, at the slow corner, within 40 ps.

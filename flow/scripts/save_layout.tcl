@@ -15,6 +15,12 @@ if { [info exists ::env(LAYOUT_ROUTED)] } {
   gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Misc/Instances/Names" visible false
 }
+
+# highlighted cells
+if { [info exists ::env(LAYOUT_HIGHLIGHT)] } {
+  select -type Inst -name $::env(LAYOUT_HIGHLIGHT) -highlight 0
+}
+
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list [expr { [$die xMin] / $dbu }] [expr { [$die yMin] / $dbu }] \

@@ -486,6 +486,116 @@ macro pair that reach registers of the south band round the macros.
 early on purpose) to a register, and is not a measure of the registers'
 spread.
 
+Slice clock tree from the sinks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``CLOCK_PLAN = sinks`` the slice's tree is designed from its
+registers rather than balanced after the builder. ``clock_tree_slice.tcl``
+(``PRE_CTS_TCL``) places and connects every cell of it on the placed
+slice, sizes the cells and marks them ``dont_touch``. The tree has a trunk
+from the clock pin to a root in the strip west of the middle pair, one
+H-tree for each of three regions and the same stage of five cells below
+every tap, so that every register passes 17 cells from the pin.
+
+The middle pair covers x 406.6 to 1,191.0 um and y 215.5 to 473.4 um. The
+macros block Metal1 to Metal4, and Metal5 runs east to west and carries
+supply straps, so no arm can cross the pair from north to south, and the
+band south of it can be reached only through the west strip. The regions
+are bounded by the macros and their 11.34 um halo, as placed.
+
+.. list-table:: Slice clock regions
+   :header-rows: 1
+
+   * - Region
+     - Area (um)
+     - Splits from the root down
+     - Taps
+   * - North of the pair
+     - x 2.40 to 1,191.36, y 484.73 to 1,648.08
+     - y, x, y, x, y, x
+     - 64, tiles of 148.62 by 145.42 um
+   * - West strip
+     - x 2.40 to 395.22, y 204.12 to 484.73
+     - none four times, then x, y
+     - 4, tiles of 196.41 by 140.31 um
+   * - South band
+     - x 2.40 to 1,191.36, y 3.78 to 204.12
+     - none three times, then x, x, x
+     - 8, tiles of 148.62 by 200.34 um
+
+A region's root is the centre of its area: north (596.88, 1,066.41), west
+(198.81, 344.43) and south (596.88, 103.95). Each split puts the two child
+nodes at the centres of the halves, and a level without a split puts one
+buffer beside its parent, so every tap is the seventh buffer below its
+region's root. Taps stand at the centres of their tiles. No node falls on
+the pair or its halo, and the script moves any that would to the nearest
+point outside. Nodes without a register below them are left out, which left
+51 of the 76 taps.
+
+The trunk has buffers at (344.64, 7.78), (344.64, 245.26) and the root at
+(344.64, 486.73). An arm with two repeaters runs from the root to each
+region's root. Below the region roots a path to a tap has 1,029 um of wire
+in the north tree, 520 um in the south and 168 um in the west, so the arms
+are made long enough for every path from the root to a tap to carry the
+same 1.86 mm. Balanced on one wire figure, paths with different amounts of
+wire part once the wire reads otherwise: with direct arms, the routed
+slice's south stages came 0.08 ns after the north ones. The north arm (832
+um) runs up x = 344.64 with its repeaters at a third and two thirds. The
+south arm (1,341 um) and the west arm (1,693 um) run down the west strip to
+y = 103.95 with the first repeater there, east along the south band to the
+second at x = 949.9 and x = 806.3, and back to their region's root.
+
+.. list-table:: Slice clock stage below each tap
+   :header-rows: 1
+
+   * - Cell
+     - Layout
+   * - Gate, or a stand-in buffer for ungated sinks
+     - each gate at the centroid of its flops, a tap taking at most 8
+   * - Trim cell, a buffer or delay cell
+     - beside the gate, drives only the driver
+   * - Driver
+     - beside the gate, up to 8 branches
+   * - Branches
+     - at the centroid of their leaves, up to 8 leaves
+   * - Leaves
+     - at the centroid of their sinks, up to 8 sinks within 150 um (x plus y)
+
+The kit's fanout limit of 8 then allows 512 sinks below a gate, more than
+the largest group (192 flops), so no gate is cloned, and the netlist changes
+by clock buffers and delay cells only. A gate goes to the nearest tap of
+its own region that has room. The 261 ungated flops and the 12 macro clock
+pins go to their nearest tap, each tap's share behind one stand-in. The
+run 41 placement gives 167 stages (141 gates and 26 stand-ins), 190
+branches and 771 leaves.
+
+``sg13g2_slgcp_1`` drives only its trim cell, so its edge stays short. A
+stand-in cannot match the gate's delay into that load within 20 ps (the
+closest buffer is about 40 ps faster at slow), so the stand-ins are sized
+like the rest and the trim cells make up the difference.
+
+The cells are sized on the slow corner, with the clock wire set to run 41's
+extraction of its long slice clock nets (0.822 ohm and 0.163 fF per um, in
+the record Register clock latency of run 41, Wire parasitics). First, from
+the leaves up, each cell of a level takes the buffer (``sg13g2_buf_1`` to
+``sg13g2_buf_16``) or delay cell (``sg13g2_dlygate4sd1_1`` to
+``sg13g2_dlygate4sd3_1``) whose delay comes closest to that of the slowest
+cell of the level at its best, with the slew at its loads within 0.11 ns.
+Second, each stage's trim cell and driver are chosen together so that the
+middle of its sinks' arrivals meets one target for the whole slice. The
+target leaves the largest miss smallest. A stage's choice moves no other
+stage, since its trim cell drives only its own driver.
+
+The builder is given only the clock port's net (``-clk_nets clk``), which
+has one sink, so it adds nothing. ``CTS_ARGS`` repeats the fanout flags all
+the same. The nets are not marked ``dont_touch``, because antenna repair in
+global routing stops at such a net (ODB-0373).
+
+The register latency is measured with ``scripts/clock_latency.tcl``, on a
+stage's database with the flow's own estimate or on a routed one with
+sign-off's extraction. The results of the trials are in the record Slice
+clock tree trials.
+
 Top clock tree
 ~~~~~~~~~~~~~~
 
@@ -548,6 +658,63 @@ gate beside it.
 The trunk buffers are marked dont_touch, which ``global_connect`` also
 honours, so ``trunk_supplies.tcl`` (``PRE_DETAIL_ROUTE_TCL``) releases them
 while it connects their supply pins.
+
+Top clock tree from the sinks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``CLOCK_PLAN = sinks`` the top's own registers of ``clk`` get a tree
+designed from where they stand (``clock_spine_top.tcl``, ``PRE_CTS_TCL``),
+and the builder is left only the nets of ``reg_clk`` and ``jtag_tck``. The
+slice gates and trunks are built as in the default flow, except that each
+slice gate drives its trunk through a ``sg13g2_buf_16`` beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells and layout
+   * - Trunk
+     - from the port east to the middle of the strip (x = 2,442 um), a
+       ``sg13g2_buf_16`` every 343 um
+   * - Spine
+     - five binary levels with arms of 1,216, 608, 304, 152 and 76 um and
+       32 taps, ``sg13g2_buf_16`` throughout, a repeater every 304 um on arms
+       over 400 um at the same distances on both arms of a node
+   * - Tap buffers
+     - ``sg13g2_buf_16``, at most two gate stages each
+   * - Gate stages
+     - each gate at its registers, cloned for each tap that its registers
+       lie at; a ``sg13g2_buf_1`` stands in for the gate of ungated
+       registers
+   * - Sample gate
+     - one copy beside every stage below it, fed by two ``sg13g2_buf_16``
+       beside the level 3 node, because a copy is 0.07 ns slower than a tap
+       buffer
+   * - Drivers and leaves
+     - a driver for at most two leaves, leaves of at most eight registers
+       (``sg13g2_buf_8`` for five or more, ``sg13g2_buf_4`` below)
+
+An arm with no register below it keeps only its first buffer, with its
+output open, so that its node still sees its sibling's load. The tree is
+balanced on the clock wire of run 41's extraction of the top's long Metal3
+clock nets (0.606 ohm and 0.182 fF per um, ``CLOCK_WIRE_RESISTANCE`` and
+``CLOCK_WIRE_CAPACITANCE``), since the platform's clock figure put run 41's
+tree about 1 ns slower than sign-off did. The leaf balance keeps a window of
+0.08 ns (``CLOCK_BALANCE_WINDOW``), because the tree as built spreads over
+about 0.12 ns and one ``sg13g2_buf_4`` adds about as much.
+
+The slices set the top's insertion delay, and ``clock_balance_top.tcl``
+still brings the spine and the slice gates to the latest group with delay
+cells beside the port. It first puts the cells named in
+``SLICE_DELAY_RESERVE`` (two ``sg13g2_dlygate4sd1_1``) ahead of every slice
+gate, so that the latest slice has delay cells too and the closure ECO can
+step any slice either way once sign-off has extracted the trunks. A slice
+gate that drove its 410 um trunk alone read 41 to 68 fF in extraction
+against 76 to 78 fF estimated, 0.15 ns of error at 4.3 ns per pF; behind
+its own buffer the same error costs about 0.01 ns.
+
+The trials of this variant and their figures are in the record Top clock
+tree from the sinks, trials on run 41.
 
 Routing
 -------

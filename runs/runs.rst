@@ -442,3 +442,57 @@ wires.
      - 0 (kit decks, both levels)
      - slice 820,011 um2, top 177,067 um2 of cells
      - ``clean_signoff.rst``, ``signoff.csv``
+   * - 42
+     - both
+     - clean ``make signoff`` of ``8b51c47``: slice PASS (28 passed), top
+       PASS (30 passed), hand-off, own checks and planted faults,
+       acceptance, power per workload; release 1.1
+     - slice +0.155, top +0.060
+     -
+     - slice +0.050, top +0.056 (fast)
+     - 0
+     - 0 (kit decks, both levels)
+     - slice 820,011 um2, top 177,067 um2 of cells
+     - ``release_1_1.rst``, ``signoff.csv``
+   * - 43
+     - aclr_slice
+     - slice tree from the sinks (``CLOCK_PLAN=sinks``), trials 1 to 4 from
+       run 41's placed slice at 4 threads; trials 2 and 4 routed, sign-off's
+       parasitics, slack, clocks (pass) and electrical (2 pins over their
+       load, no ECO); skew 0.239 ns on sign-off's extraction
+     - +0.149 (trial 4)
+     -
+     - +0.044 (fast)
+     - 0
+     - 0 (router)
+     - 28,974 um2 of clock cells
+     - ``slice_tree_trials.rst``
+   * - 44
+     - aclr_engine
+     - top spine from the sinks, tries ``tree1`` to ``tree12`` at the tree
+       stage and global route from run 41's placed top at 3 threads, then
+       routed with both ECO rounds (``treeeco``, ``tree2seco``,
+       ``tree2s2eco``); sign-off's parasitics, slack, clocks and electrical
+       pass on ``tree2s2eco``, skew 0.171 ns, slice offsets -0.034 to
+       -0.005 ns
+     - +0.384
+     -
+     - +0.095 (fast)
+     - 0
+     - 0 (router)
+     - 14,887 um2 of clock cells (``tree``)
+     - ``top_tree_trials.rst``
+   * - 45
+     - aclr_engine
+     - ``make top-cts`` to ``top-views`` of ``fa7c8d1`` with
+       ``CLOCK_PLAN=sinks`` at 8 threads from run 42's placed top, then the
+       top's whole sign-off (30 passed, ``record`` failed on the moved
+       figures), own checks (pass, ``clk`` skew 0.171 ns) and acceptance
+       (14 of 14)
+     - +0.384
+     -
+     - +0.095 (fast)
+     - 0
+     - 0 (kit decks)
+     - 143,241 um2 of cells
+     - ``top_tree_trials.rst``

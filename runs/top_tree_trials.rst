@@ -954,3 +954,100 @@ cells were not checked by sign-off's equivalence, clock gate and layout
 checks, nor by the routing, antenna, DRC, LVS, power or drop checks. Of
 the project's own checks only the level figures and the flat timing were
 run. Skew was read at slow only, and the default flow was not run again.
+
+Run 45: the variant in the project's flow
+------------------------------------------
+
+Commit ``fa7c8d1`` (the scripts above, with an arm that holds no register
+keeping only its first buffer, output open) was run through the project's
+own targets on a copy of run 42's build, from its placed top, at 8 threads
+and ``OR_SEED=17``::
+
+   make top-cts top-grt top-route top-final top-eco top-views CLOCK_PLAN=sinks NUM_CORES=8
+   signoff run signoff/aclr_engine.toml -j 8
+   make -k own-checks STAGE=6_final
+
+The flow took 19 minutes from the tree stage to the views. The ECO's first
+round stepped slices 0, 2 and 3 by one, one and two delay steps (from
+-0.139, -0.117 and -0.187 ns to within 0.034 ns of the top), split the
+``jtag_tck`` root that drove 16 loads and buffered
+``u_mbist_ctrl/done_flags[0]``; the second round changed nothing. The
+flow's own report on the routed ``base``, before the ECO, read +0.678 ns of
+setup at slow and +0.131 ns of hold at fast, where run 42's read -0.480 and
+-1.291 ns.
+
+Sign-off passed 30 checks, among them equivalence with the 62 added gates,
+antenna, routing, DRC, LVS, power, drop, gate simulation, mutants and the
+planted TAP fault. It failed only ``record``, whose figures are run 42's
+and which the tree moves by more than 2 %::
+
+   FAIL  record       14 of 17 items passed, 0 s
+   cell_area_um2 1.4324e+05, recorded as 1.7707e+05 (within 3.54e+03)
+   setup_slack_ns 0.38403, recorded as 0.060148 (within 0.143)
+   wire_length_um 2.1835e+06, recorded as 2.2365e+06 (within 4.47e+04)
+
+.. list-table:: The top in run 42 and in run 45, sign-off and own checks
+   :header-rows: 1
+
+   * - Figure
+     - Run 42 (builder)
+     - Run 45 (sinks)
+   * - Register skew of ``clk``, slow (own level figures)
+     - 0.732 ns, open
+     - 0.171 ns, pass
+   * - Insertion delay of ``clk``, slow
+     - 4.845 to 5.577 ns
+     - 4.467 to 4.638 ns
+   * - Setup, slow / hold, fast
+     - +0.0601 / +0.0559 ns
+     - +0.3840 / +0.0948 ns
+   * - Port skew, clock-pin slew
+     - 0.404 ns, 88.9 ps
+     - 0.091 ns, 50.2 ps
+   * - Slice clock offsets, flat timing
+     - +0.068, +0.036, +0.024, +0.025 ns
+     - +0.022, +0.052, +0.046, +0.024 ns
+   * - Flat setup, slow / hold, fast
+     - +0.042 / +0.016 ns
+     - +0.155 / +0.050 ns
+   * - Cell area, wire length
+     - 177,067 um2, 2.237 m
+     - 143,241 um2, 2.184 m
+   * - Power at full load, clock network of the top's own cells
+     - 258.7 mW, 9.69 mW
+     - 254.7 mW, 5.83 mW
+   * - Static drop, VDD
+     - 0.476 %
+     - 0.476 %
+
+Every own check of the project passed on run 45's top with run 42's slice
+(``make -k own-checks`` exit status 0): scan shift on all 20 chains, the
+four-state run, flat timing with every driver annotated (the open arm
+outputs now count as open outputs), the level figures with ``clk`` at
+0.171 ns, and these power figures, from the own power check at full load
+and in the bench's idle and partial-load runs:
+
+.. list-table:: Standard-cell power of the whole design, typical (mW)
+   :header-rows: 1
+
+   * - Workload
+     - Run 42, top's own cells / all
+     - Run 45, top's own cells / all
+   * - full load
+     - 12.395 / 283.895 (clock 118.40)
+     - 7.983 / 279.483 (clock 114.07)
+   * - idle
+     - 7.025 / 7.544 (2.7 %)
+     - 4.943 / 5.462 (2.0 %)
+   * - partial load
+     - 9.808 / 77.467 (27.3 %)
+     - 6.170 / 73.829 (26.4 %)
+
+The gated-flop share stays at 94.14 %. The spine takes 4.4 mW off the
+top's full-load power and 2.1 mW off idle, which is 28 % of the idle
+standard-cell power. ``make acceptance`` then passed 14 of 14 checks on run 45's netlists.
+
+The routed strip of run 45 after the ECO is ``aclr_engine_spine_route_strip.png``.
+The run shows the top's tree closing in the project's flow. It is not the
+default yet: the default changes with the clean ``make signoff`` that signs
+it off, which also writes the new figures with ``--record``.

@@ -20,16 +20,21 @@ straps, over the strip that holds the top's own logic. The strip is in
 
 ## Status
 
-Both levels are at SIGNOFF PASS in run 41, a `make signoff` from a clean
-checkout of commit `c9e63cd` that rebuilt both levels from committed files
-(record `runs/clean_signoff.rst`, figures in `runs/signoff.csv`). The block
-is still not signed off against the specification in full: the clock skew
-at the registers of both levels misses its 0.2 ns, a figure that sign-off
-does not judge and the project's own level figures do; it stands in
-`signoff/pending` after three attempts. Release 1.0 is commit `1d2d8a9`
-(tag `v1.0`, record `runs/release.rst`). The table gives run 41's figures.
+Release 1.1 (tag `v1.1`) is the hand-off. Both levels are at SIGNOFF PASS
+in run 42, a `make signoff` from a clean checkout of commit `8b51c47` that
+rebuilt both levels from committed files (record `runs/release_1_1.rst`,
+figures in `runs/signoff.csv`). Release 1.1 adds to that commit the run's
+records and the trials of the clock trees built from their sinks (flow
+variant `CLOCK_PLAN=sinks`), whose lines the default flow does not use. The
+block is still not signed off against the specification in full: the clock
+skew at the registers of both levels misses its 0.2 ns in the release, a
+figure that sign-off does not judge and the project's own level figures do;
+it stands in `signoff/pending` after four attempts. Release 1.0 (commit
+`1d2d8a9`, tag `v1.0`, record `runs/release.rst`) is kept as history; its
+top failed sign-off. The table gives run 42's figures, which equal run
+41's.
 
-| Target | Required | Run 41 | Source |
+| Target | Required | Run 42 | Source |
 |---|---|---|---|
 | Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice +0.155 ns; top +0.060 ns | sign-off |
 | Hold, every corner | slack >= 0 | slice +0.050 ns; top +0.056 ns (both fast) | sign-off |
@@ -50,7 +55,7 @@ does not judge and the project's own level figures do; it stands in
 | Clock skew at the registers | <= 0.2 ns | slice 0.909 ns, top 0.732 ns (miss, pending) | own level figures |
 | Slice clock offsets (flat) | <= 0.2 ns | +0.068, +0.036, +0.024, +0.025 ns | own flat timing |
 | Flat timing, both netlists | slack >= 0 | setup +0.042 ns (slow), hold +0.016 ns (fast) | own flat timing |
-| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on run 41's routed netlists | `make acceptance` |
+| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on run 42's routed netlists | `make acceptance` |
 
 The RTL is frozen at commit `d132869`; the specification (RTL freeze) lists
 the two assertion changes since, with their reasons.
@@ -60,16 +65,33 @@ top's setup from -0.154 to +0.060 ns, the clock-pin slew, load and fanout
 misses of both levels are gone, the top's port skew fell from 0.666 to
 0.404 ns, the slices' clock offsets in flat timing from up to -0.206 ns to
 +0.068 ns at most, flat setup from -0.154 to +0.042 ns, and the top's
-mutants rose from 25 to 29 of 30. The clock skew at the top's registers
-fell from 1.369 to 0.732 ns; the slice's stayed where it was (0.899 ns in
-the release run, 0.909 ns in run 41).
+mutants rose from 25 to 29 of 30. Release 1.1 also gives every pin of each
+abstract its antenna gate and diffusion areas, so the top's antenna check
+now covers the nets into the slices, and the testbench checks the TAP
+release that the multicycle on `jtag_trst_n` relies on, with a planted fault
+that sign-off's faults check catches.
 
-Open: the clock skew of both levels (`signoff/pending`), and the top's
-mutant 4 (a request before a stopped slice's clock runs), which no bench
-run catches because the specification gives that request no latency
-(`runs/bench.rst`). The kit's macro models keep their words across a core
-reset, so no simulation shows a word damaged by an asynchronous reset; the
-specification makes the contents undefined and the bench reloads them.
+The fourth attempt at the clock skew builds each level's tree from its
+sinks, as flow variants beside the signed-off flow (implementation manual,
+Slice clock tree from the sinks and Top clock tree from the sinks; records
+`runs/slice_tree_trials.rst` and `runs/top_tree_trials.rst`). The slice's
+best routed trial reads 0.239 ns on sign-off's extraction, against 0.909 ns
+with the builder's tree, and still misses. The top's spine, built in the
+project's flow from run 42's placed top (run 45), reads 0.171 ns, passes
+every check of sign-off but `record` (whose figures it moves: setup +0.384
+ns, cell area 19 % less, the top's clock power 5.8 mW against 9.7) and
+every own check of the top.
+Neither is the default yet, because a variant becomes the flow only through
+a clean `make signoff` of both levels with it.
+
+Open: the clock skew of both levels (`signoff/pending`). The top's mutant 4
+survives; the one order that shows it at a port, a memory BIST start taken
+in the same cycle as a coefficient access to a stopped slice, now has its
+outcome in the interface (Where requests meet), and no specified rule
+separates the mutant from the design (`runs/top_mutant4.rst`). The kit's
+macro models keep their words across a core reset, so no simulation shows a
+word damaged by an asynchronous reset; the specification makes the contents
+undefined and the bench reloads them.
 
 ## Tools
 
@@ -89,10 +111,11 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's later stages; `slice-eco` is the closure ECO on the routed layout, in two rounds on sign-off's extraction (flow variants `eco1` and `eco`), from which the views are written |
 | `make top-synth` to `top-final`, `top-eco`, `top-views` | one stage of the top, in the same order |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics and the constraints of each mode for both levels, in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout to GDS and views, the whole sign-off of each with `--record` (the slice's beside the top's flow), the hand-off views, then the project's own scripts and their planted faults; took about five hours for release 1.0, and 3 h 31 min for run 41 on a 15-core machine (2 h 39 min to the hand-off views) |
+| `make signoff` | both levels from a clean checkout to GDS and views, the whole sign-off of each with `--record` (the slice's beside the top's flow), the hand-off views, then the project's own scripts and their planted faults; took about five hours for release 1.0, 3 h 31 min for run 41 and 2 h 12 min for run 42 on 15-core machines (1 h 42 min to the hand-off views in run 42) |
 | `make scan-sim`, `four-state`, `flat-timing`, `level-figures`, `power-ratios`, `gated-flops` | the project's own sign-off scripts, each with a `fault-` target that plants a fault it must catch |
 | `make acceptance` | MBIST and TAP acceptance simulation of the routed netlists, with one planted macro fault |
 | `make power-workloads`, `make drop-maps` | sign-off's power and drop for the idle and partial-load runs at both levels, and the drop map of each rail |
+| `CLOCK_PLAN=sinks` on a stage target | the clock tree built from its sinks (`make slice-cts CLOCK_PLAN=sinks`, `make top-cts CLOCK_PLAN=sinks`), a trial variant beside the default builder's tree |
 | `make cases` | the vector cases from the reference model |
 | `signoff run signoff/aclr_slice.toml` | the slice's sign-off (then `signoff/aclr_engine.toml`) |
 

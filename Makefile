@@ -123,8 +123,10 @@ slice-abstract: platform
 # that the stages' sinks meet at one arrival on sign-off's extraction.
 stage_trims := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
 	sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+# Its load check stays at the limit: run 48 signed the slice off with no
+# driver over it. The top's ECO counts drivers within 5% of theirs.
 slice-eco: platform
-	$(call eco,$(slice),aclr_slice,$(slice_eco),ECO_STAGE_TRIMS="$(stage_trims)")
+	$(call eco,$(slice),aclr_slice,$(slice_eco),ECO_STAGE_TRIMS="$(stage_trims)" ECO_CAP_MARGIN=0)
 	LAYOUT_ROUTED=1 $(call picture,aclr_slice,6_final,route,eco)
 
 slice-views: platform
@@ -166,7 +168,7 @@ top-final: platform
 		$(call picture,aclr_engine,6_final,route)
 
 top-eco: platform
-	$(call eco,$(top),aclr_engine,$(top_eco),ECO_LEAF_WINDOW=0.3 ECO_CLOCK_SIZING=1)
+	$(call eco,$(top),aclr_engine,$(top_eco),ECO_LEAF_WINDOW=0.3 ECO_CLOCK_SIZING=1 ECO_CAP_MARGIN=0.05)
 	LAYOUT_ROUTED=1 LAYOUT_STRIP_IMAGE=$(CURDIR)/runs/aclr_engine_route_strip.png \
 		$(call picture,aclr_engine,6_final,route,eco)
 

@@ -351,12 +351,28 @@ foreach net [$block getNets] {
 # drive strength of its own function, or a buffer beside it where there is
 # none. That also speeds the paths that start there: one such register began
 # the slice's worst setup path.
-with_output_to_variable report { report_check_types -max_capacitance -violators }
+# The reroute after the ECO moves a net's load by a few femtofarads (run 48:
+# the top's u_mbist_ctrl/done_flags[12] read 600.2 fF against 600 at
+# sign-off), so drivers within ECO_CAP_MARGIN of their limit count as over.
+# Clock drivers count only once over it: their sizes are the tree's balance.
+with_output_to_variable report { report_check_types -max_capacitance -max_count 2000 -digits 5 }
 set upsized 0
 # Each round names its buffers after the variant that it reads, so that the
 # second round's do not take the first's names.
 set load_name eco_load_$::env(FLOW_VARIANT)_
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+set near {}
+foreach {line pin limit cap} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((?:VIOLATED|MET)\)} $report] {
+  # ports have their limits from the block's user and are not repaired here
+  if { [string first / $pin] < 0 } {
+    continue
+  }
+  if { $cap > $limit || ($cap > $limit * (1.0 - $::env(ECO_CAP_MARGIN))
+                         && ![sta::is_clock [get_pins [string map {[ \\[ ] \\]} $pin]]]) } {
+    lappend near $pin
+  }
+}
+utl::info FLW 936 "ECO: [llength $near] drivers within [expr { 100.0 * $::env(ECO_CAP_MARGIN) }]% of their load limit or over it."
+foreach pin $near {
   set driver [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin]]]
   set inst [$driver getInst]
 

@@ -7,6 +7,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   if { [incr count] % 5 == 0 } {
+    # the slice's clock tree cells are dont_touch, which would stop the destroy
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }

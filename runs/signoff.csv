@@ -1,19 +1,19 @@
 name,figure,value
 aclr_engine,bench_filtered_samples_per_kcycle,500
-aclr_engine,cell_area_um2,150410
+aclr_engine,cell_area_um2,150882
 aclr_engine,core_area_um2,9.69002e+06
 aclr_engine,die_area_um2,9.84096e+06
 aclr_engine,excepted_endpoints,1932
 aclr_engine,exceptions,44
-aclr_engine,hold_slack_ns,0.08137
+aclr_engine,hold_slack_ns,0.084287
 aclr_engine,max_delays_ns,67.14
 aclr_engine,multicycles,3
 aclr_engine,period_ns,7.14
-aclr_engine,power_mw,209.083
-aclr_engine,setup_slack_ns,0.290938
+aclr_engine,power_mw,209.077
+aclr_engine,setup_slack_ns,0.099385
 aclr_engine,synth_cells,3509
 aclr_engine,timed_endpoints,10170
-aclr_engine,wire_length_um,2.18629e+06
+aclr_engine,wire_length_um,2.18565e+06
 aclr_slice,bench_filtered_samples_per_kcycle,500
 aclr_slice,cell_area_um2,776563
 aclr_slice,core_area_um2,2.12129e+06

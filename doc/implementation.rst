@@ -844,7 +844,15 @@ of the first.
      - every driver over its load limit gets the next drive strength of its
        function, or an ``sg13g2_buf_4`` beside it where the function has no
        stronger size. An SRAM output has no other size: it gets an
-       ``sg13g2_buf_4`` at its pin (message FLW 933)
+       ``sg13g2_buf_4`` at its pin (message FLW 933). At the top a data
+       driver within 5% of its limit counts as over (``ECO_CAP_MARGIN``,
+       message FLW 936), since the reroute after the round moves a net's
+       load: in run 48 ``u_mbist_ctrl/done_flags[12]`` read 600.2 fF against
+       600 fF at sign-off after the ECO had passed it. In run 49 the margin
+       took 14 drivers (12 buffers, 2 resized flip-flops). A clock driver
+       counts only once over, since its size is part of the tree's balance.
+       The slice keeps the check at the limit, where run 48 and run 49
+       signed it off with no driver over
    * - Hold
      - hold repair to 0.05 ns (``ECO_HOLD_MARGIN``) at both corners. New nets
        have no extracted parasitics, and a setup repair judged them by wire

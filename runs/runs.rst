@@ -537,3 +537,19 @@ wires.
      - 0 (kit decks, both levels)
      - slice 776,560 um2, top 150,410 um2 of cells
      - ``release_1_2.rst``, ``signoff.csv``
+   * - 49
+     - both
+     - clean ``make signoff`` of ``a381e2b`` at 8 threads on a new machine,
+       the top's ECO with its 5% load margin: slice PASS (28, figures equal
+       to run 48's, skew 0.186 ns), top PASS (30, skew 0.128 ns);
+       planted sparse-layout fault's script stopped on ``dont_touch``
+       (mended in ``04f51b7``, its target then passed); acceptance 14 of
+       14, power and drop of every workload; ``signoff run --release``
+       of both levels after it
+     - slice +0.375, top +0.099
+     -
+     - slice +0.057, top +0.084
+     - 0
+     - 0 (kit decks, both levels)
+     - slice 776,563 um2, top 150,882 um2 of cells
+     - ``release_1_2.rst``, ``signoff.csv``, ``power_recovery.rst``

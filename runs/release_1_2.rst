@@ -40,7 +40,9 @@ cell of the slice, stopped at ODB-0362 on ``clock_arm_north_1``, a
 STAGE=6_final`` in the run's clone with that script then read the
 utilisation at 44.1% against 51 to 55% (MISS, as the target expects) and
 passed. The other six planted faults passed within ``make signoff``,
-the TAP release fault among them.
+the TAP release fault among them. ``make -k own-faults STAGE=6_final``
+then ran all seven planted fault targets again on run 49's build with the
+mended script, from 21:21 UTC: exit status 0 in 7 min 24 s.
 
 The slice's flow, ECO and sign-off figures equal run 48's to the last digit
 (the slice's flow did not change, and both ran at 8 threads). At the top

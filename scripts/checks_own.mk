@@ -172,6 +172,8 @@ fault-level-figures:
 # Test-Logic-Reset. The bench's resets run on that RTL must then fail in its
 # TAP release check, which covers the multicycle on jtag_trst_n, at its
 # first look, ahead of the first rising jtag_tck edge after the release.
+# patch writes to its standard output, because GNU patch 2.8 refuses to
+# create a file through build/ when that is a link out of the checkout.
 tap_fault := $(own_faults)/tap_release
 tap_fault_rtl = $(filter-out rtl/top/aclr_jtag_tap.sv,$(shell python3 -c \
 	'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -180,7 +182,7 @@ tap_fault_models := $(foreach model,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHP
 
 fault-tap-release:
 	mkdir -p $(tap_fault)
-	patch -s -o $(tap_fault)/aclr_jtag_tap.sv rtl/top/aclr_jtag_tap.sv < tests/cases/faults/tap_release.patch
+	patch -s -o - rtl/top/aclr_jtag_tap.sv < tests/cases/faults/tap_release.patch > $(tap_fault)/aclr_jtag_tap.sv
 	grep -q "jtag_tdo <= jtag_tdi" $(tap_fault)/aclr_jtag_tap.sv
 	python3 scripts/cell_models.py $(stdcell_liberty) $(tap_fault)/cells.sv
 	verilator --binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL --timescale 1ns/1ps \

@@ -407,8 +407,14 @@ dict for {tap inputs} $stages {
 
 # crowded nodes
 # Where a node's net would drive more than eight cells, further buffers
-# beside the node's own take the rest, eight each.
-foreach net [lsort -unique [concat [dict values $tap_inputs] [dict values $sample_nodes]]] {
+# beside the node's own take the rest, eight each. The nets are taken in
+# order of name. Sorted as objects they came in order of address, which
+# changes from run to run, and so did the new buffers' names.
+set node_nets [dict create]
+foreach net [concat [dict values $tap_inputs] [dict values $sample_nodes]] {
+  dict set node_nets [$net getName] $net
+}
+foreach net [lmap name [lsort [dict keys $node_nets]] { dict get $node_nets $name }] {
   set loads [clock_loads $net]
   if { [llength $loads] <= 8 } {
     continue

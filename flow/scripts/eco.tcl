@@ -443,16 +443,17 @@ foreach inst [$block getInsts] {
 }
 
 # reroute the touched nets
-set touched {}
+# The nets go in order of name, not of address, so that runs repeat.
+set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      lappend touched $net
+      dict set touched [$net getName] $net
     }
   }
 }
-set touched [lsort -unique $touched]
+set touched [lmap name [lsort [dict keys $touched]] { dict get $touched $name }]
 foreach net $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {

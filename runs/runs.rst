@@ -553,3 +553,29 @@ wires.
      - 0 (kit decks, both levels)
      - slice 776,563 um2, top 150,882 um2 of cells
      - ``release_1_2.rst``, ``signoff.csv``, ``power_recovery.rst``
+   * - 50
+     - aclr_engine
+     - two ``make top`` builds of ``e6d5c59`` at 8 threads from run 49's
+       slice, one beside the slice's sign-off; stage digests equal to run
+       49's through placement, first difference at the clock tree (spine
+       buffers numbered in order of object address), detailed routing's
+       first pass 6,482 and 6,535 violations against 6,494; stopped
+     - not reached
+     -
+     -
+     - 0
+     -
+     -
+     - ``repeatable_build.rst``
+   * - 51
+     - aclr_engine
+     - ``make top`` of ``91b58c7`` (nets in order of name) at 8 threads
+       from run 49's slice, beside another build: every stage's digest,
+       both ECO rounds and the views equal to run 49's
+     - as run 49
+     -
+     - as run 49
+     - 0
+     - 0 (router)
+     - as run 49 (150,882 um2 of cells)
+     - ``repeatable_build.rst``

@@ -731,7 +731,12 @@ slice gate drives its trunk through a ``sg13g2_buf_16`` beside it.
        (``sg13g2_buf_8`` for five or more, ``sg13g2_buf_4`` below)
 
 An arm with no register below it keeps only its first buffer, with its
-output open, so that its node still sees its sibling's load. The tree is
+output open, so that its node still sees its sibling's load. A node whose
+net would drive more than eight cells gets further ``sg13g2_buf_16`` beside
+it, eight loads each. These nodes are taken in order of their nets' names,
+as are the nets that the closure ECO reroutes, because an order of objects
+changes with their addresses from run to run, and with it the names of the
+new buffers and every later step (record Repeatable top build). The tree is
 balanced on the clock wire of run 41's extraction of the top's long Metal3
 clock nets (0.606 ohm and 0.182 fF per um, ``CLOCK_WIRE_RESISTANCE`` and
 ``CLOCK_WIRE_CAPACITANCE``), since the platform's clock figure put run 41's

@@ -579,3 +579,30 @@ wires.
      - 0 (router)
      - as run 49 (150,882 um2 of cells)
      - ``repeatable_build.rst``
+   * - 52
+     - both
+     - release 1.2.1: clean ``make signoff`` of ``91b58c7`` at 8 threads
+       with ``build/`` a link, exit 0 in 2 h 25 min: slice PASS (28), top
+       PASS (30), every own check, all seven planted faults caught; every
+       figure, stage digest and view equal to run 49's; acceptance 14 of
+       14, power and drop of every workload; ``signoff run --release`` of
+       both levels after it
+     - slice +0.375, top +0.099
+     -
+     - slice +0.057, top +0.084
+     - 0
+     - 0 (kit decks, both levels)
+     - slice 776,563 um2, top 150,882 um2 of cells
+     - ``release_1_2_1.rst``, ``signoff.csv``
+   * - 53
+     - aclr_engine
+     - second ``make top`` of ``91b58c7`` at 8 threads from run 52's slice,
+       beside run 52's top: same database as run 52 at every stage
+       compared; ``signoff run --only record,slack`` passed
+     - +0.099 (sign-off)
+     -
+     - +0.084 (sign-off)
+     - 0
+     - 0 (router)
+     - as run 52
+     - ``release_1_2_1.rst``

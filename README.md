@@ -27,10 +27,27 @@ Releases, each with its commit (a clone carries no tags):
 | 1.0 | `v1.0` | `1d2d8a9` | `runs/release.rst` (top failed sign-off) |
 | 1.1 | `v1.1` | `973c27d` | `runs/release_1_1.rst`, run 42 of `8b51c47` |
 | 1.2 | `v1.2` | `a381e2b` (flow; the tag is on the records commit that follows it) | `runs/release_1_2.rst`, run 49 of `a381e2b` |
+| 1.2.1 | `v1.2.1` | `91b58c7` (flow; the tag is on the records commit that follows it) | `runs/release_1_2_1.rst`, run 52 of `91b58c7`; `runs/repeatable_build.rst` |
 
-Release 1.2 (tag `v1.2`) is the hand-off. It makes the clock trees built
-from their sinks the flow at both levels: the slice's tree with a clock gate
-copy for each far-flung part of a gate group, its long nets on Metal4 and
+Release 1.2.1 (tag `v1.2.1`) is the hand-off. It is release 1.2 with a top
+build that repeats: the top's clock spine numbered some of its buffers in
+the order of their nets' object addresses, which change from run to run, so
+two builds of the top from one slice differed from the clock tree stage on
+and read setup from +0.099 to +0.250 ns. The spine and the closure ECO now
+take nets in order of name (commit `91b58c7`, record
+`runs/repeatable_build.rst`). Run 52, a `make signoff` of `91b58c7` from a
+clean clone with `build/` a link under `/var/cache`, exited 0 in 2 h 25
+min: SIGNOFF PASS at both levels (slice 28 checks, top 30), every own check
+and all seven planted faults caught, with every figure and every stage's
+database equal to run 49's. Run 53, a second build of the top from the same
+slice in another folder beside it, gave the same database, and `signoff
+run --only record,slack` passed on it. The planted TAP fault now writes its
+patch through standard output, because GNU patch 2.8 refuses to write
+through a link out of the checkout.
+
+Release 1.2 made the clock trees built from their sinks the flow at both
+levels: the slice's tree with a clock gate copy for each far-flung part of
+a gate group, its long nets on Metal4 and
 Metal5 at twice their spacing, balanced on wire figures fitted to
 sign-off's extraction and closed by the ECO's stage trims; the top's spine
 against the new slice views (implementation manual, Slice clock tree from
@@ -51,10 +68,10 @@ that layout. Release 1.1 (run 42) and release 1.0 are kept as history; run
 48, the first clean run of the trees, failed the top on one pin 0.2 fF over
 its load limit, which the ECO's load margin in `a381e2b` closed.
 
-The table gives run 49's figures; figures not read again in run 49 name
-their source.
+The table gives run 52's figures, which equal run 49's; figures not read
+again in run 52 name their source.
 
-| Target | Required | Run 49 | Source |
+| Target | Required | Run 52 | Source |
 |---|---|---|---|
 | Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice +0.375 ns; top +0.099 ns | sign-off |
 | Hold, every corner | slack >= 0 | slice +0.057 ns; top +0.084 ns | sign-off |
@@ -74,10 +91,10 @@ their source.
 | Full-load power, standard cells, and the clock network's share | none set | 196.17 mW of standard cells (SRAMs left out), clock network 54.40 mW (27.7%), against 245.76 and 103.20 mW (42.0%) in release 1.1 | sign-off's power per level, `runs/power_recovery.rst` |
 | Static IR drop per level at full load | <= 0.8% each (1.6% together) | slice 0.103% (VDD), 0.091% (VSS) at 50.4 mW; top 0.388% (VDD), 0.378% (VSS) at 209.1 mW with the four slices | sign-off; maps in `runs/` |
 | DRC and LVS | clean | clean at both levels (kit decks) | sign-off |
-| Slice size | 17,500 cells (estimate) | 38,666 logic cells without buffers and ties (not read again in run 49); planned size corrected | `runs/synthesis.rst` |
+| Slice size | 17,500 cells (estimate) | 38,666 logic cells without buffers and ties (not read again in run 52); planned size corrected | `runs/synthesis.rst` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 26 / 17; top 29 / 20 | sign-off |
 | Coverage (lines / branches) | 90% / 90% | slice 98.3% / 96.7%; top 98.6% / 97.4% | sign-off |
-| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on run 49's routed netlists | `make acceptance` |
+| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on run 52's routed netlists | `make acceptance` |
 
 The RTL is frozen at commit `d132869`; the specification (RTL freeze) lists
 the two assertion changes since, with their reasons.
@@ -118,7 +135,7 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's later stages; `slice-eco` is the closure ECO on the routed layout, in two rounds on sign-off's extraction (flow variants `eco1` and `eco`), from which the views are written |
 | `make top-synth` to `top-final`, `top-eco`, `top-views` | one stage of the top, in the same order |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics and the constraints of each mode for both levels, in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout to GDS and views, the whole sign-off of each with `--record` (the slice's beside the top's flow), the hand-off views, then the project's own scripts and their planted faults; took about five hours for release 1.0, 3 h 31 min for run 41, 2 h 12 min for run 42 and 2 h 32 min for run 49 on 15-core machines |
+| `make signoff` | both levels from a clean checkout to GDS and views, the whole sign-off of each with `--record` (the slice's beside the top's flow), the hand-off views, then the project's own scripts and their planted faults; took about five hours for release 1.0, 3 h 31 min for run 41, 2 h 12 min for run 42, 2 h 32 min for run 49 and 2 h 25 min for run 52 on 15-core machines |
 | `make scan-sim`, `four-state`, `flat-timing`, `level-figures`, `power-ratios`, `gated-flops` | the project's own sign-off scripts, each with a `fault-` target that plants a fault it must catch |
 | `make acceptance` | MBIST and TAP acceptance simulation of the routed netlists, with one planted macro fault |
 | `make power-workloads`, `make drop-maps` | sign-off's power and drop for the idle and partial-load runs at both levels, and the drop map of each rail |
@@ -126,8 +143,9 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 | `make cases` | the vector cases from the reference model |
 | `signoff run signoff/aclr_slice.toml` | the slice's sign-off (then `signoff/aclr_engine.toml`) |
 
-`make` runs the flow at 8 threads, as the recorded runs did, because a run
-repeats exactly only at one thread count. `build/` holds every result and is
-not committed. The documents are in
+`make` runs the flow at 8 threads, as the recorded runs did. At 8 threads a
+build of either level repeats exactly (runs 51 to 53), and other thread
+counts were not tried. `build/` holds every result, is not committed, and
+can be a plain folder or a link to one. The documents are in
 `doc/`: the specification, the interface, the implementation manual, the
 integration notes and the design review.

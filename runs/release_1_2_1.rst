@@ -64,7 +64,20 @@ drop-maps`` and ``signoff run --release`` of the top, each with an ``--out``
 of its own, the ``--release`` runs from the project's own checkout with
 ``build/`` linked to run 52's.
 
-RESULTS_AFTER_RUN
+All passed, done at 04:07 UTC. ``make acceptance`` passed 14 of 14 checks
+on run 52's routed netlists, with the planted macro fault found
+(``bist_fault_one_macro``). ``make power-workloads`` passed the power and
+drop of the idle and partial-load runs at both levels, with every figure
+equal to run 49's (slice idle 0.165 mW and partial 31.693 mW, top 206.48
+and 207.27 mW), and ``make drop-maps`` wrote maps equal to the committed
+ones byte for byte. ``signoff run --release``::
+
+   SIGNOFF PASS aclr_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS aclr_engine: 32 passed; not applicable: frozen, rebuilt
+
+with ``lock`` and ``record`` passing at both levels and ``faults`` and
+``levels`` at the top. Since the layouts did not change, the power table
+of ``power_recovery.rst`` gains no column.
 
 What was not checked
 --------------------

@@ -41,7 +41,10 @@ min: SIGNOFF PASS at both levels (slice 28 checks, top 30), every own check
 and all seven planted faults caught, with every figure and every stage's
 database equal to run 49's. Run 53, a second build of the top from the same
 slice in another folder beside it, gave the same database, and `signoff
-run --only record,slack` passed on it. The planted TAP fault now writes its
+run --only record,slack` passed on it. On run 52's build, `signoff run
+--release` passed both levels (slice 30 checks, top 32), and acceptance (14
+of 14), the power and drop of every workload and the drop maps repeated run
+49's. The planted TAP fault now writes its
 patch through standard output, because GNU patch 2.8 refuses to write
 through a link out of the checkout.
 

@@ -38,15 +38,14 @@ take nets in order of name (commit `91b58c7`, record
 `runs/repeatable_build.rst`). Run 52, a `make signoff` of `91b58c7` from a
 clean clone with `build/` a link under `/var/cache`, exited 0 in 2 h 25
 min: SIGNOFF PASS at both levels (slice 28 checks, top 30), every own check
-and all seven planted faults caught, with every figure and every stage's
-database equal to run 49's. Run 53, a second build of the top from the same
+passing and all seven planted faults caught, with every figure and every
+compared stage's database equal to run 49's. Run 53, a second build of the top from the same
 slice in another folder beside it, gave the same database, and `signoff
 run --only record,slack` passed on it. On run 52's build, `signoff run
 --release` passed both levels (slice 30 checks, top 32), and acceptance (14
 of 14), the power and drop of every workload and the drop maps repeated run
-49's. The planted TAP fault now writes its
-patch through standard output, because GNU patch 2.8 refuses to write
-through a link out of the checkout.
+49's. The planted TAP fault now writes its patch through standard output,
+because GNU patch 2.8 refuses to write through a link out of the checkout.
 
 Release 1.2 made the clock trees built from their sinks the flow at both
 levels: the slice's tree with a clock gate copy for each far-flung part of

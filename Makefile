@@ -179,6 +179,51 @@ top-views: platform
 			VIEWS_SDC=$(CURDIR)/constraints/aclr_engine_views.sdc || exit 1 ; \
 	done
 
+# functional ECO
+# Release 1.3 holds the memory BIST start while a coefficient access is in
+# progress. The frozen top (release 1.2.1) is built as above; the RTL and
+# bench change are patches that apply to a copy under build/eco, whose
+# synthesis is the reference for equivalence. The ECO itself edits the
+# frozen top's routed database after its closure ECO (flow variant eco) and
+# writes the flow variant bist_start_order, from which the ECO's sign-off,
+# views and hand-off read.
+eco_name := bist_start_order
+eco_copy := $(build)/eco/$(eco_name)
+eco_synth := $(eco_copy)/synth/results/ihp-sg13g2/aclr_engine/base
+top_functional := $(build)/aclr_engine/results/ihp-sg13g2/aclr_engine/$(eco_name)
+eco_verilog = $(sort $(wildcard $(eco_copy)/rtl/common/*.sv)) $(sort $(wildcard $(eco_copy)/rtl/top/*.sv))
+
+.PHONY: eco-sources eco-synth top-functional top-functional-views
+
+# patch runs inside the copy, since GNU patch refuses to write through a
+# build folder that is a link
+eco-sources:
+	rm -rf $(eco_copy)/rtl $(eco_copy)/tb
+	mkdir -p $(eco_copy)
+	cp -r rtl tb $(eco_copy)/
+	cd $(eco_copy) && patch -p1 -s -i $(CURDIR)/eco/$(eco_name)/rtl.patch && \
+		patch -p1 -s -i $(CURDIR)/eco/$(eco_name)/tb.patch
+	python3 scripts/eco_design.py build/eco/$(eco_name) bist_order
+
+eco-synth: platform eco-sources
+	$(top) WORK_HOME=$(eco_copy)/synth VERILOG_FILES="$(eco_verilog)" clean_synth synth
+	RESULTS=$(eco_synth) openroad -exit -no_init -no_splash scripts/synth_netlist.tcl
+
+top-functional: platform
+	rm -rf $(top_functional)
+	$(top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_bist_start_order.tcl \
+		RUN_LOG_NAME_STEM=6_eco_$(eco_name) ECO_RESULTS=$(top_functional)
+	$(top) FLOW_VARIANT=$(eco_name) do-6_report do-gds
+	LAYOUT_ROUTED=1 LAYOUT_STRIP_IMAGE=$(CURDIR)/runs/aclr_engine_$(eco_name)_strip.png \
+		$(call picture,aclr_engine,6_final,$(eco_name),$(eco_name))
+
+top-functional-views: platform
+	for corner in slow fast typ; do \
+		$(top) FLOW_VARIANT=$(eco_name) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+			RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner VIEWS_DIR=$(build)/aclr_engine/views_$(eco_name) \
+			VIEWS_SDC=$(CURDIR)/constraints/aclr_engine_views.sdc || exit 1 ; \
+	done
+
 # hand-off views
 # GDS, abstract LEF, Liberty at three corners, netlist, parasitics at three
 # corners and the constraints of each mode, for each level, from its layout

@@ -59,7 +59,7 @@ before the slice is routed.
 
 The first target also copies the platform to ``build/platform/ihp-sg13g2``
 and adds the kit's views of the three SRAM types, two of which the ORFS
-platform lacks. Every run uses ``NUM_CORES=4`` and ``OR_SEED=17`` unless they
+platform lacks. Every run uses ``NUM_CORES=8`` and ``OR_SEED=17`` unless they
 are given on the command line.
 
 The placement targets also write the placement report and a picture of the
@@ -873,6 +873,105 @@ of the first.
    * - Finish
      - fill, supply connections, ``6_1_fill.odb``; ORFS then writes
        ``6_final`` and the GDS of the variant (``do-6_report do-gds``)
+
+Functional ECO
+--------------
+
+Release 1.3 holds a memory BIST start while a coefficient access is in
+progress (interface specification, Where requests meet). The frozen design
+is release 1.2.1: its RTL, bench and build scripts are unchanged, and ``make
+top`` rebuilds its databases exactly. The change is applied to the frozen
+top's routed database after its closure ECO (flow variant ``eco``) by
+``flow/scripts/eco_bist_start_order.tcl``, which writes the flow variant
+``bist_start_order``. The slice is not touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco-sources``
+     - ``build/eco/bist_start_order``: a copy of ``rtl`` and ``tb`` with the
+       patches of ``eco/bist_start_order`` applied, and its
+       ``design.json``, which adds the bench run ``test=bist_order``
+   * - ``make eco-synth``
+     - the patched RTL's own synthesis, the reference for equivalence
+   * - ``make top-functional``
+     - ``6_final.odb``, ``.gds``, ``.v`` and ``.spef`` of the variant
+       ``bist_start_order``, and its pictures in ``runs``
+   * - ``make top-functional-views``
+     - ``build/aclr_engine/views_bist_start_order``, the views of the ECO's
+       top
+
+No tool computes the patch, so the netlist edit is written out by hand and
+proved by sign-off's ``equiv`` against the patched RTL's synthesis and by
+``rtl`` against the patched RTL. The frozen netlist decodes "every slice
+clock on" in ``u_mbist_ctrl/_244_`` (``sg13g2_and4_1``), whose output feeds
+only the two gates of the exit from ``BIST_OPEN``, and already decodes
+``SLICE_CLOCK`` or ``SLICE_WAIT`` (one-hot bits 1 and 2 of ``slice_state``)
+in ``u_global_regs/_0926_`` (``sg13g2_nor2_1``) for the slice clock requests.
+The RTL writes ``coef_access_busy`` with those two states. Written as "not
+``SLICE_IDLE``", its synthesis kept ``slice_state`` in two binary flops
+instead of the frozen netlist's four one-hot ones, and ``equiv`` then found
+125 registers that differ. The two forms differ only in ``SLICE_REPLY``,
+which only a settled poll reaches, with bit 8 set in its bus address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Placed
+   * - ``eco_coef_access_busy`` (``sg13g2_nor2_1``)
+     - ``coef_access_busy``: NOR of ``_0926_``'s output and ``cfg_addr[8]``
+     - beside ``_0926_`` and the ``cfg_addr[8]`` flop, at the east end of the
+       strip
+   * - ``eco_coef_access_busy_drive`` (``sg13g2_buf_8``)
+     - drives the 2.1 mm to the BIST controller
+     - beside it
+   * - ``eco_bist_start_ready`` (``sg13g2_nor2b_1``)
+     - every clock on and no coefficient access; replaces the and4's output
+       at the two ``BIST_OPEN`` gates
+     - beside the and4
+
+The script first checks each frozen cell's master and connections, so a
+database that differs stops it. Each new cell takes the nearest run of fill
+cells that is wide enough, and only the fill cells under it are removed.
+Every other cell is locked while the detailed placer checks the new ones,
+the wires of the six nets on the new pins are removed, incremental global
+routing and detailed routing route them, and fill closes the gaps. Antenna
+repair runs as in the closure ECO. Signal names and the order of the nets
+are fixed, so that runs repeat.
+
+The ECO's sign-off configuration, ``signoff/aclr_engine_eco.toml``, shares
+everything but its files and design with ``signoff/aclr_engine.toml``
+(``signoff/aclr_engine.common.toml``), includes the same limits, and starts
+``[frozen]`` from the frozen top's routed database. Its goals were set from
+the edit above before its first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 21
+     - three logic cells, and fill cells in the holes beside them: each hole
+       end is shorter than a ``sg13g2_fill_8`` and takes at most three fill
+       cells (4, 2 and 1 sites), two ends for each new cell
+   * - ``cells_removed``
+     - 7
+     - no logic cell; the fill cells under the new cells of 4, 13 and 5
+       sites, counted as at most two, three and two ``sg13g2_fill_8``
+   * - ``cells_moved``
+     - 0
+     - every frozen cell is locked
+   * - ``nets_rerouted``
+     - 100
+     - six nets lose their wires (three new, three that gain or lose a pin),
+       and the detailed router may move neighbours while it clears its
+       violations; the bound allows about fifteen for each
 
 Slice views
 -----------

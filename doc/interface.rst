@@ -48,7 +48,9 @@ directly, and the TAP leaves Test-Logic-Reset at the first rising edge of
      - Samples are ignored and ``m_axis_tvalid`` is low. The register port
        holds a request without acknowledging it and completes it once the
        core has left reset. The TAP keeps working, and an MBIST start is
-       refused.
+       refused. A start that the core had taken is lost, or taken again
+       after the reset if its handshake had not yet closed. Done flags all
+       clear with ``BUSY`` and ``REFUSED`` low show that it was lost.
    * - ``reg_rst_n``
      - the register port's state. ``reg_ack`` is low.
      - A transfer already passed to the core completes there, and its
@@ -56,7 +58,9 @@ directly, and the TAP leaves Test-Logic-Reset at the first rising edge of
        shows that the old transfer has ended, then performed normally.
    * - ``jtag_trst_n``
      - the TAP to Test-Logic-Reset, with IDCODE selected.
-     - A running memory BIST continues and its result stays readable.
+     - A memory BIST that the core has taken continues, one whose start is
+       held for a coefficient access included, and its result stays
+       readable.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -415,14 +419,23 @@ Where requests meet
      - Outcome
    * - Coefficient read or write while either context of the slice runs
      - refused with ``reg_err``; the filter reads the macro in every cycle
-   * - Coefficient, ``CTX_ENABLE`` or ``CONTROL`` access while the memory
-       BIST runs
-     - refused with ``reg_err``
-   * - Coefficient access to a stopped slice accepted in the core cycle in
-       which a memory BIST start is taken
-     - not refused; a read returns an undefined word and a write may be
-       lost, both with ``reg_err`` low, so the host must not start the
-       memory BIST while a register access is outstanding
+   * - Coefficient, ``CTX_ENABLE`` or ``CONTROL`` access taken while the
+       memory BIST runs, from the core cycle after its start is taken until
+       ``BUSY`` clears
+     - refused with ``reg_err``; nothing is written
+   * - Memory BIST start taken while a coefficient access is in progress
+       (from the core cycle in which the core takes the access until the
+       slice answers it), or in the same core cycle
+     - the access completes normally, with ``reg_err`` low: a read returns
+       the addressed word and a write is made before the March, which then
+       overwrites it. The start is not refused: ``BUSY`` is set when it is
+       taken, and the March begins only after the slice has answered. A
+       later coefficient access is refused as in the row above. So every
+       coefficient access that meets a start either returns its own word
+       with ``reg_err`` low or is refused with ``reg_err`` high and reads
+       zero. Releases 1.0 to 1.2.1 do not hold the start: there such an
+       access is not refused, a read can return another word and a write
+       can be lost, both with ``reg_err`` low
    * - Integrator and collector on one trace macro
      - the integrator has priority and its read-modify-write is never split;
        the collector's read waits
@@ -441,9 +454,15 @@ Where requests meet
    * - Bin sum or count reaching all ones
      - saturates and stays at all ones until the next measurement's first
        sweep
-   * - Memory BIST start while a context is enabled or running, or the
-     measurement is not idle, or the core is in reset
+   * - Memory BIST start while a context is enabled or running, the
+       measurement is not idle, the memory BIST is busy, or the core is in
+       reset
      - refused; ``REFUSED`` is set in the TAP's MBIST register
+   * - ``CTX_ENABLE`` or ``CONTROL`` write taken in the same core cycle as a
+       memory BIST start
+     - both are taken, and the March runs with the written value. The host
+       must not write either register while a start it has requested may
+       still be pending
    * - Drain after the last sweep
      - begins only after every slice reports that its last read-modify-write
        is complete

@@ -367,7 +367,8 @@ Crossings
        error held stable in core registers
    * - ``jtag_tck`` BIST start
      - ``clk``
-     - toggle through a two-stage synchroniser
+     - request level through a two-stage synchroniser, closed by an
+       acknowledge level back to ``jtag_tck``
    * - ``clk`` BIST status
      - ``jtag_tck``
      - each flag through a two-stage synchroniser; the flags change only

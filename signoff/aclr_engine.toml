@@ -1,93 +1,16 @@
-include = "signoff/aclr_engine.limits.toml"
+include = ["signoff/aclr_engine.limits.toml", "signoff/aclr_engine.common.toml"]
 design = "design.json"
-
-# The top's layout holds four slices, so its deck runs get longer time-outs.
-patience = 4
 
 # stage = "3_place" with variant = "base" judges an earlier database while
 # working; the routed layout after the closure ECO is the variant eco
 [vars]
 stage = "6_final"
 variant = "eco"
-# the bench run whose activity gives power and drop; idle and partial load
-# are judged with -D workload=test=idle and test=partial
-workload = "test=workload"
-# the routed slice's views (make slice-views); the early check of the placed
-# top reads the placed slice's abstracts with -D slice_views=...
-slice_views = "build/aclr_slice/views"
 
 [files]
 synth = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/base/1_synth.v"
 odb = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/$variant/$stage.odb"
 gds = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/$variant/6_final.gds"
-
-# kit memories: the kit's functional model with a monitor on each port's
-# enables, which the bench reads
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-model = ["tb/sram_models.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/sram_models.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/sram_models.sv"]
-
-[[macro]]
-name = "aclr_slice"
-lef = "$slice_views/aclr_slice.lef"
-gds = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/eco/6_final.gds"
-lib = { slow = "$slice_views/aclr_slice_slow.lib", fast = "$slice_views/aclr_slice_fast.lib", typical = "$slice_views/aclr_slice_typ.lib" }
-
-# drivers and loads
-# Ports inside the chip are driven by a mid-strength buffer and load one
-# cell input and a short route (implementation manual, Drivers and loads).
-[[timing.port]]
-name = ["clk", "reg_clk", "jtag_tck"]
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the inferred clock gates' test enables join test_mode after synthesis; the RTL ties scan_out low"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/aclr_engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/aclr_engine_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/aclr_engine_bist.sdc"]
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func", "bist"]
-reason = "asserted asynchronously, released through two-stage reset synchronisers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port.request_q", "u_reg_port.core_ack_q", "u_reg_port.core_idle_q", "u_mbist_ctrl.request_q", "u_mbist_ctrl.ack_q", "u_mbist_ctrl.ready_q", "u_mbist_ctrl.bist_busy", "u_mbist_ctrl.refused_q", "u_mbist_ctrl.done_flags", "u_mbist_ctrl.fail_flags"]
-reason = "handshake levels and toggles of the register port and the BIST start, and the BIST status flags, which change only while BUSY is set and are read with it (specification, Crossings)"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.cross_addr_q", "u_reg_port.cross_we_q", "u_reg_port.cross_wdata_q", "u_reg_port.core_rdata_q", "u_reg_port.core_err_q"]
-reason = "request words and answers held stable by the four-phase handshake and sampled under its synchronised request or acknowledge"
 
 # the multicycle from jtag_trst_n to the falling jtag_tck edge rests on
 # jtag_tdo holding 0 until the TAP leaves Test-Logic-Reset, which the bench's
@@ -95,9 +18,3 @@ reason = "request words and answers held stable by the four-phase handshake and 
 [[fault]]
 patch = "tests/cases/faults/tap_release.patch"
 fails = "bench:run/test=resets"
-
-[power]
-workload = "$workload"
-# the five taps of each rail on TopMetal2, drawn by supply_taps.tcl
-sources.VDD = [["TopMetal2", 814.1, 1973.3], ["TopMetal2", 2442.2, 1973.3], ["TopMetal2", 4070.4, 1973.3], ["TopMetal2", 1221.1, 42.3], ["TopMetal2", 3663.4, 42.3]]
-sources.VSS = [["TopMetal2", 814.1, 1944.3], ["TopMetal2", 2442.2, 1944.3], ["TopMetal2", 4070.4, 1944.3], ["TopMetal2", 1221.1, 13.3], ["TopMetal2", 3663.4, 13.3]]

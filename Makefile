@@ -226,20 +226,23 @@ top-functional-views: platform
 
 # hand-off views
 # GDS, abstract LEF, Liberty at three corners, netlist, parasitics at three
-# corners and the constraints of each mode, for each level, from its layout
-# after the closure ECO. The parasitics are sign-off's own extraction.
+# corners and the constraints of each mode, for the slice after its closure
+# ECO and the top after the functional ECO. The parasitics are sign-off's
+# own extraction.
 handoff_dir := $(build)/handoff
+handoff_levels := aclr_slice:eco:views:aclr_slice aclr_engine:$(eco_name):views_$(eco_name):aclr_engine_eco
 handoff:
 	rm -rf $(handoff_dir)
-	set -e; for level in aclr_slice aclr_engine; do \
-		results=$(build)/$$level/results/ihp-sg13g2/$$level/eco ; \
-		views=$(build)/$$level/views ; \
+	set -e; for entry in $(handoff_levels); do \
+		set -- $$(echo $$entry | tr : ' ') ; level=$$1 ; variant=$$2 ; views=$$3 ; config=$$4 ; \
+		results=$(build)/$$level/results/ihp-sg13g2/$$level/$$variant ; \
+		views=$(build)/$$level/$$views ; \
 		mkdir -p $(handoff_dir)/$$level ; \
 		cp $$results/6_final.gds $(handoff_dir)/$$level/$$level.gds ; \
 		cp $$results/6_final.v $(handoff_dir)/$$level/$$level.v ; \
-		signoff run signoff/$$level.toml --only parasitics -j 4 --out $(build)/signoff/$${level}_handoff ; \
+		signoff run signoff/$$config.toml --only parasitics -j 4 --out $(build)/signoff/$${config}_handoff ; \
 		for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-			cp $(build)/signoff/$${level}_handoff/parasitics/$$corner.spef $(handoff_dir)/$$level/$${level}_$$corner.spef ; \
+			cp $(build)/signoff/$${config}_handoff/parasitics/$$corner.spef $(handoff_dir)/$$level/$${level}_$$corner.spef ; \
 		done ; \
 		cp $$views/$$level.lef $$views/$${level}_slow.lib $$views/$${level}_fast.lib \
 			$$views/$${level}_typ.lib $(handoff_dir)/$$level/ ; \

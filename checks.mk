@@ -22,12 +22,15 @@ synth-netlists: $(signoff_slice)/1_synth.v $(signoff_top)/1_synth.v
 include scripts/checks_own.mk
 
 # full sign-off
-# Rebuilds both levels to GDS, runs the whole sign-off of each level with
-# --record, builds the hand-off views, then runs the project's own checks on
-# the routed data and their planted faults. The slice's sign-off runs beside
-# the top's flow, and the top's sign-off after both, because it reads the
-# slice's power from the slice's run. Every step runs, and the target fails
-# if any of them failed.
+# Rebuilds both levels to GDS, then the functional ECO on the frozen top, runs
+# the whole sign-off of the slice and the ECO's top with --record, and of the
+# frozen top without it, so that its record check holds the rebuild to the
+# committed figures of release 1.2.1. Then it builds the hand-off views and
+# runs the project's own checks on the routed slice and the ECO's top and
+# their planted faults. The slice's sign-off runs beside the top's flow, and
+# the two tops' sign-off after both, because they read the slice's power from
+# the slice's run. Every step runs, and the target fails if any of them
+# failed.
 .PHONY: signoff own-faults
 own-faults: fault-scan-sim fault-four-state fault-flat-timing fault-level-figures \
 	fault-power-ratios fault-gated-flops fault-tap-release
@@ -38,9 +41,13 @@ signoff:
 	status=0; \
 	signoff run signoff/aclr_slice.toml --record -j 4 >build/logs/signoff_aclr_slice.log 2>&1 & slice_run=$$!; \
 	$(MAKE) top $(signoff_top)/1_synth.v || status=1; \
+	$(MAKE) eco-synth top-functional top-functional-views || status=1; \
 	wait $$slice_run || status=1; \
 	cat build/logs/signoff_aclr_slice.log; \
-	signoff run signoff/aclr_engine.toml --record -j 8 || status=1; \
+	signoff run signoff/aclr_engine.toml -j 7 >build/logs/signoff_aclr_engine.log 2>&1 & frozen_run=$$!; \
+	signoff run signoff/aclr_engine_eco.toml --record -j 7 || status=1; \
+	wait $$frozen_run || status=1; \
+	cat build/logs/signoff_aclr_engine.log; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k own-checks STAGE=6_final || status=1; \
 	$(MAKE) -k own-faults STAGE=6_final || status=1; \
@@ -49,20 +56,22 @@ signoff:
 # power and drop per workload
 # Sign-off's power and ir checks for the bench's idle and partial-load runs,
 # each level in a folder of its own, then the drop map of each rail at full
-# load from the whole sign-off run.
+# load from the whole sign-off run. The top is the ECO's.
 workloads := idle partial
+workload_levels := aclr_slice aclr_engine_eco
 
 .PHONY: power-workloads drop-maps
 power-workloads:
-	status=0; for level in aclr_slice aclr_engine; do for workload in $(workloads); do \
+	status=0; for level in $(workload_levels); do for workload in $(workloads); do \
 		signoff run signoff/$$level.toml --only power,ir -D workload=test=$$workload -j 4 \
 			--out build/signoff/$${level}_$$workload || status=1; \
 	done; done; exit $$status
 
 drop-maps:
-	set -e; for level in aclr_slice aclr_engine; do \
-		python3 scripts/drop_map.py build/signoff/$$level/ir/VDD.voltage.csv runs/$${level}_drop_vdd.png --supply 1.2 ; \
-		python3 scripts/drop_map.py build/signoff/$$level/ir/VSS.voltage.csv runs/$${level}_drop_vss.png --supply 0 ; \
+	set -e; for pair in aclr_slice:aclr_slice aclr_engine:aclr_engine_eco; do \
+		level=$${pair%%:*}; run=build/signoff/$${pair#*:}/ir; \
+		python3 scripts/drop_map.py $$run/VDD.voltage.csv runs/$${level}_drop_vdd.png --supply 1.2 ; \
+		python3 scripts/drop_map.py $$run/VSS.voltage.csv runs/$${level}_drop_vss.png --supply 0 ; \
 	done
 
 # power table

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The checks that run at every landing: model, bench, coverage and mutants at
-# both levels, and the flow through the slice's placement with its floorplan
+# both levels, the bench of the functional ECO's patched copy, and the flow through the slice's placement with its floorplan
 # check and the early sign-off of both levels. Prints one line per check and
 # a closing count, and exits 1 if any check failed.
 set -uo pipefail
@@ -60,6 +60,12 @@ run slice_function signoff run signoff/aclr_slice.toml --only "$function_checks"
 run engine_function signoff run signoff/aclr_engine.toml --only "$function_checks" -j 7 \
   --out build/signoff/check_engine &
 wait
+
+# the functional ECO's patched RTL and bench
+if run eco_sources make eco-sources && [ "$(cat $logs/eco_sources.verdict)" = pass ]; then
+  run eco_function signoff run signoff/aclr_engine_eco.toml --only lock,design,bench -j 7 \
+    --out build/signoff/check_engine_eco
+fi
 
 # flow through the slice's placement
 if run slice_place make slice-place NUM_CORES=12 && [ "$(cat $logs/slice_place.verdict)" = pass ]; then

@@ -8,13 +8,18 @@ CHECKS_WORK ?= build/work/checks
 OWN_THREADS ?= 3
 own_work := $(CHECKS_WORK)
 own_views := $(own_work)/$(STAGE)
-# The routed layouts are the closure ECO's (flow variant eco), the placed
-# ones the flow's own.
+# The routed slice is the closure ECO's (flow variant eco), the routed top
+# the functional ECO's (ENGINE_VARIANT, whose sign-off run ENGINE_SIGNOFF
+# extracted it), and the placed ones the flow's own. ENGINE_VARIANT=eco
+# ENGINE_SIGNOFF=aclr_engine judge the frozen top.
+ENGINE_VARIANT ?= bist_start_order
+ENGINE_SIGNOFF ?= aclr_engine_eco
 slice_base := build/aclr_slice/results/ihp-sg13g2/aclr_slice/base
 engine_base := build/aclr_engine/results/ihp-sg13g2/aclr_engine/base
 layout_variant := $(if $(filter 3_place,$(STAGE)),base,eco)
+engine_variant := $(if $(filter 3_place,$(STAGE)),base,$(ENGINE_VARIANT))
 SLICE_ODB ?= build/aclr_slice/results/ihp-sg13g2/aclr_slice/$(layout_variant)/$(STAGE).odb
-ENGINE_ODB ?= build/aclr_engine/results/ihp-sg13g2/aclr_engine/$(layout_variant)/$(STAGE).odb
+ENGINE_ODB ?= build/aclr_engine/results/ihp-sg13g2/aclr_engine/$(engine_variant)/$(STAGE).odb
 SLICE_VIEWS ?= build/aclr_slice/views
 check_platform := build/platform/ihp-sg13g2
 check_libs := $(check_platform)/lib
@@ -38,7 +43,7 @@ CLOCKS ?= ideal
 slice_liberty := $(slice_base)
 else
 SLICE_SPEF ?= build/signoff/aclr_slice/parasitics/CORNER.spef
-ENGINE_SPEF ?= build/signoff/aclr_engine/parasitics/CORNER.spef
+ENGINE_SPEF ?= build/signoff/$(ENGINE_SIGNOFF)/parasitics/CORNER.spef
 CLOCKS ?= propagated
 slice_liberty := $(SLICE_VIEWS)
 endif
@@ -174,21 +179,24 @@ fault-level-figures:
 # first look, ahead of the first rising jtag_tck edge after the release.
 # patch writes to its standard output, because GNU patch 2.8 refuses to
 # create a file through build/ when that is a link out of the checkout.
+# The bench and RTL are the ECO's patched copy (make eco-sources), whose TAP
+# is the frozen one.
 tap_fault := $(own_faults)/tap_release
-tap_fault_rtl = $(filter-out rtl/top/aclr_jtag_tap.sv,$(shell python3 -c \
-	'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+tap_design ?= build/eco/bist_start_order
+tap_fault_rtl = $(filter-out %/rtl/top/aclr_jtag_tap.sv,$(shell python3 -c \
+	'import json; print(" ".join(json.load(open("$(tap_design)/design.json"))["files"]))'))
 tap_fault_models := $(foreach model,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(model).v) tb/sram_models.sv
 
 fault-tap-release:
 	mkdir -p $(tap_fault)
-	patch -s -o - rtl/top/aclr_jtag_tap.sv < tests/cases/faults/tap_release.patch > $(tap_fault)/aclr_jtag_tap.sv
+	patch -s -o - $(tap_design)/rtl/top/aclr_jtag_tap.sv < tests/cases/faults/tap_release.patch > $(tap_fault)/aclr_jtag_tap.sv
 	grep -q "jtag_tdo <= jtag_tdi" $(tap_fault)/aclr_jtag_tap.sv
 	python3 scripts/cell_models.py $(stdcell_liberty) $(tap_fault)/cells.sv
 	verilator --binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -DFUNCTIONAL --timescale 1ns/1ps \
 		-j $(OWN_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(tap_fault)/obj \
 		--top-module aclr_engine_tb -o bench $(tap_fault)/cells.sv $(tap_fault_models) $(tap_fault_rtl) $(tap_fault)/aclr_jtag_tap.sv \
-		tb/aclr_engine_tb.sv > $(tap_fault)/build.log 2>&1
+		$(tap_design)/tb/aclr_engine_tb.sv > $(tap_fault)/build.log 2>&1
 	$(tap_fault)/obj/bench +test=resets +period_ns=7.14 | tee $(tap_fault)/resets.log
 	grep -Eq "^BENCH FAIL TAP release: jtag_tdo is 1 .* ahead of the first rising (jtag_tck )?edge" $(tap_fault)/resets.log
 	! grep -q "^BENCH PASS" $(tap_fault)/resets.log

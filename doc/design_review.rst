@@ -214,3 +214,74 @@ check the enable timing of cloned gates, which the top's trial measured
        trials alike, at the typical corner and one activity.
      - slice tree trials 2 and 4 (6.6 and 6.7 mW against run 41's 16.0 mW
        at global routing); the workload's activity was not applied
+
+BIST start order
+----------------
+
+The rule for a memory BIST start that meets a coefficient access
+(interface specification, Where requests meet) and its RTL patch were
+reviewed before they were built, with only the specification and the
+change, against the order cases: the same core cycle, one cycle earlier and
+later, an access already in progress, reads and writes, a stopped slice,
+each reset alone while the start waits, back-to-back accesses, a repeated
+Update-DR, ``test_mode`` high and settled polls. The review found the patch
+consistent with the rule in every case, given three properties of units
+outside the change, which were then read in the RTL and hold: the register
+port raises ``access_req`` for one core cycle, the clock controller runs
+every slice clock while ``BUSY`` is set, and a slice acknowledges a write in
+the cycle in which it writes the macro. The findings below are on the text
+and on cases that the rule does not cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The table Where requests meet did not render: one continuation line
+       was indented by five spaces, and docutils dropped the whole table,
+       the new rule with it.
+     - serious
+     - The line is indented to its column.
+     - docutils reads the interface specification without an error
+   * - The rule was stated in core cycles alone, which the ports cannot
+       show, and "in progress" was not defined.
+     - minor
+     - The row defines the interval (from the core taking the access until
+       the slice answers) and gives the guarantee at the ports: every
+       coefficient access that meets a start returns its own word with
+       ``reg_err`` low or is refused with ``reg_err`` high and reads zero.
+     - bench run ``bist_order``: every trial of the sweep is one of the two
+       outcomes, and the sweep shows both
+   * - A start while ``BUSY`` is set is refused and sets ``REFUSED``, but
+       the refusal row did not list it.
+     - minor
+     - The row lists a busy memory BIST.
+     - not tested by a bench run of its own
+   * - A start already taken when ``rst_n`` comes is either lost or taken
+       again after the reset, without a new Update-DR, and the text said
+       neither.
+     - minor
+     - The ``rst_n`` row says both, and how the host tells them apart.
+     - bench run ``bist_order``: the ``rst_n`` trials accept either outcome
+       and print which one came
+   * - A ``CTX_ENABLE`` or ``CONTROL`` write taken in the same core cycle as
+       a start lets both through, so a March can run with a context enabled
+       or a measurement armed.
+     - serious
+     - Not changed in release 1.3. Where requests meet states the outcome
+       and forbids the order to the host.
+     - open; no bench run drives this order
+   * - The ``jtag_trst_n`` row spoke of a running BIST, which left a start
+       held for an access unclear.
+     - minor
+     - The row covers a BIST that the core has taken, held or not.
+     - bench run ``bist_order``: the ``jtag_trst_n`` trials
+   * - The crossing table described the BIST start as a toggle; the RTL
+       sends a request level and closes it with an acknowledge.
+     - minor
+     - The crossing table gives the handshake.
+     - the ``crossings`` check of sign-off (synchronisers named in the
+       configuration)

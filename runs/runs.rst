@@ -606,3 +606,27 @@ wires.
      - 0 (router)
      - as run 52
      - ``release_1_2_1.rst``
+   * - 54
+     - aclr_engine
+     - closure ECO only, again on run 52's routed top with
+       ``ECO_CAP_MARGIN=0`` (run 48's), 4 threads; parasitics and timing
+       passed
+     - +0.137 (sign-off)
+     -
+     - +0.083 (sign-off)
+     -
+     - not run
+     - as run 52, 6 fewer load buffers
+     - ``load_margin.rst``
+   * - 55
+     - aclr_engine
+     - functional ECO ``bist_start_order`` on release 1.2.1's top (commits
+       ``ac908bf`` and ``1c003bd``), 4 threads; every ECO sign-off check
+       that ran passed
+     - +0.102 (sign-off)
+     -
+     - +0.086 (sign-off)
+     - 0
+     - 0
+     - 7,936 cells, 150,922 um2 (3 added)
+     - ``bist_start_order_eco.rst``

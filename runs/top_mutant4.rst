@@ -116,3 +116,16 @@ pin registers, ``aclr_scheduler``, ``aclr_slice_bist`` and
 ``aclr_coef_ram``, and from the kit's model of ``sg13g2_slgcp_1``. None of
 them was simulated for this record, and the BIST order was not run against
 either version.
+
+Release 1.3
+-----------
+
+Release 1.3 decides the order: a BIST start taken with a coefficient access,
+or while one is in progress, waits until the slice has answered (interface
+specification, Where requests meet). The design then returns word j in the
+last case of the table above, as the mutant does, and the bench's run
+``bist_order`` checks that word. Mutant 4 was judged again with the patched
+RTL and bench (``signoff/aclr_engine_eco.toml``, function group of run 55):
+the draw is the same, and mutant 4 survives, with 96.7% of the mutants and
+100% of the control mutants caught as before. The one difference that is
+left is the cycle in which a stopped slice answers, which no rule fixes.

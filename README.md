@@ -29,6 +29,26 @@ Releases, each with its commit (a clone carries no tags):
 | 1.2 | `v1.2` | `a381e2b` (flow; the tag is on the records commit that follows it) | `runs/release_1_2.rst`, run 49 of `a381e2b` |
 | 1.2.1 | `v1.2.1` | `91b58c7` (flow; the tag is on the records commit that follows it) | `runs/release_1_2_1.rst`, run 52 of `91b58c7`; `runs/repeatable_build.rst` |
 
+Release 1.3 fixes a functional bug of releases 1.0 to 1.2.1 as an ECO on
+the released top: a memory BIST start taken in the same core cycle as a
+coefficient access, or while one is in progress, now waits until the slice
+has answered, so the access returns its own word (interface specification,
+Where requests meet). The fix is a patch of the RTL and the bench in
+`eco/bist_start_order/`, applied to a copy under `build/eco`, and a scripted
+edit of the frozen top's routed database that adds three cells and
+reroutes six nets (implementation manual, Functional ECO). Run 55 built it
+on release 1.2.1's build and ran the ECO's sign-off configuration
+`signoff/aclr_engine_eco.toml` in parts: every check that ran passed (setup
++0.102 ns, hold +0.086 ns, cells added 3, moved 0, nets rerouted 26), and
+the bench's new run `bist_order` fails on the frozen RTL with 14 failures
+and passes on the patched RTL and on the ECO's routed netlist
+(`runs/bist_start_order_eco.rst`). Release 1.3's own `make signoff` (run
+56, commit `1c003bd`) has not finished yet, so release 1.3 is not signed
+off and release 1.2.1 stays the hand-off until it is. Run 54 separated the
+closure ECO's load margin from build variation on the top's worst path
+(`runs/load_margin.rst`): the margin costs it 0.037 ns of the 0.192 ns
+fall since run 48.
+
 Release 1.2.1 (tag `v1.2.1`) is the hand-off. It is release 1.2 with a top
 build that repeats: the top's clock spine numbered some of its buffers in
 the order of their nets' object addresses, which change from run to run, so
@@ -108,11 +128,13 @@ hold buffers rose from 681 to 777. In the trials of runs 46 and 47 about 1,200 o
 sat on scan shift paths (`runs/slice_tree_trials.rst`); they were not
 reduced.
 
-Open: the top's mutant 4 survives; the one order that shows it at a port, a
-memory BIST start taken in the same cycle as a coefficient access to a
-stopped slice, has its outcome in the interface (Where requests meet), and
-no specified rule separates the mutant from the design
-(`runs/top_mutant4.rst`). The kit's macro models keep their words across a
+Open: the top's mutant 4 survives, on release 1.3's patched bench too; with
+the new rule the design returns the same word as the mutant, and only the
+cycle in which a stopped slice answers differs (`runs/top_mutant4.rst`). A
+`CTX_ENABLE` or `CONTROL` write taken in the same core cycle as a memory
+BIST start lets both through; the interface specification states it and
+forbids the order to the host, and no bench run drives it (design review,
+BIST start order). The kit's macro models keep their words across a
 core reset, so no simulation shows a word damaged by an asynchronous reset;
 the specification makes the contents undefined and the bench reloads them.
 Most of the slice's clock stage nets still route on Metal2 and Metal3, and
@@ -130,22 +152,27 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 
 | Command | Does |
 |---|---|
-| `make check` | the landing checks: model tests and cases, bench, coverage and mutants at both levels, the slice's flow through placement with the floorplan check, and the early sign-off of both levels |
+| `make check` | the landing checks: model tests and cases, bench, coverage and mutants at both levels, the bench of the ECO's patched copy, the slice's flow through placement with the floorplan check, and the early sign-off of both levels |
 | `make place` | synthesis and placement of the slice, its timing views, then the top |
 | `make slice`, `make top` | each level from placement through clock tree, routing, fill, GDS and its timing views |
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-abstract` | one stage of the slice, from the saved database of the stage before |
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's later stages; `slice-eco` is the closure ECO on the routed layout, in two rounds on sign-off's extraction (flow variants `eco1` and `eco`), from which the views are written |
 | `make top-synth` to `top-final`, `top-eco`, `top-views` | one stage of the top, in the same order |
-| `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics and the constraints of each mode for both levels, in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout to GDS and views, the whole sign-off of each with `--record` (the slice's beside the top's flow), the hand-off views, then the project's own scripts and their planted faults; took about five hours for release 1.0, 3 h 31 min for run 41, 2 h 12 min for run 42, 2 h 32 min for run 49 and 2 h 25 min for run 52 on 15-core machines |
+| `make eco-sources`, `eco-synth` | the copy of `rtl` and `tb` with the patches of `eco/bist_start_order` under `build/eco/bist_start_order`, and its synthesis for equivalence |
+| `make top-functional`, `top-functional-views` | the functional ECO on the frozen top's routed layout (flow variant `eco`), written as the flow variant `bist_start_order`, and that top's views |
+| `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics and the constraints of each mode for the slice and the ECO's top, in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout to GDS and views, then the functional ECO, the whole sign-off of the slice and the ECO's top with `--record` and of the frozen top without it (so that its record holds the rebuild to release 1.2.1's figures), the hand-off views, then the project's own scripts on the slice and the ECO's top and their planted faults; took about five hours for release 1.0, 3 h 31 min for run 41, 2 h 12 min for run 42, 2 h 32 min for run 49 and 2 h 25 min for run 52 on 15-core machines |
 | `make scan-sim`, `four-state`, `flat-timing`, `level-figures`, `power-ratios`, `gated-flops` | the project's own sign-off scripts, each with a `fault-` target that plants a fault it must catch |
 | `make acceptance` | MBIST and TAP acceptance simulation of the routed netlists, with one planted macro fault |
 | `make power-workloads`, `make drop-maps` | sign-off's power and drop for the idle and partial-load runs at both levels, and the drop map of each rail |
 | `make power-table RUN=n` | the run's standard-cell power per workload with the clock network's share, and each level's clock, hold and cell figures, in `runs/power_runn.json` (after `power-workloads`); `python3 scripts/power_table.py render BEFORE AFTER OUT` writes the table |
 | `make cases` | the vector cases from the reference model |
-| `signoff run signoff/aclr_slice.toml` | the slice's sign-off (then `signoff/aclr_engine.toml`) |
+| `signoff run signoff/aclr_slice.toml` | the slice's sign-off (then `signoff/aclr_engine.toml` for the frozen top and `signoff/aclr_engine_eco.toml` for the ECO's, after `make eco-sources`) |
 
-`make` runs the flow at 8 threads, as the recorded runs did. At 8 threads a
+`make slice top` rebuilds release 1.2.1's layouts, the frozen design, whose
+RTL, bench and build scripts are unchanged; `make eco-synth top-functional
+top-functional-views` then makes the ECO's top from them. `make` runs the
+flow at 8 threads, as the recorded runs did. At 8 threads a
 build of either level repeats exactly (runs 51 to 53), and other thread
 counts were not tried. `build/` holds every result, is not committed, and
 can be a plain folder or a link to one. The documents are in

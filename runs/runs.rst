@@ -630,3 +630,15 @@ wires.
      - 0
      - 7,936 cells, 150,922 um2 (3 added)
      - ``bist_start_order_eco.rst``
+   * - 56
+     - both
+     - release 1.3: ``make signoff`` of ``1c003bd`` at 8 threads, 2 h 41
+       min, exit 0; SIGNOFF PASS slice, frozen top and ECO's top; frozen
+       layouts equal run 52's; ``--release`` passed slice and ECO's top
+     - slice +0.375, top +0.102 (sign-off)
+     -
+     - slice +0.057, top +0.086 (sign-off)
+     - 0
+     - 0
+     - as run 52, top 3 cells more
+     - ``release_1_3.rst``

@@ -14,6 +14,21 @@ aclr_engine,setup_slack_ns,0.099385
 aclr_engine,synth_cells,3509
 aclr_engine,timed_endpoints,10170
 aclr_engine,wire_length_um,2.18565e+06
+aclr_engine_eco,bench_filtered_samples_per_kcycle,500
+aclr_engine_eco,cell_area_um2,150922
+aclr_engine_eco,core_area_um2,9.69002e+06
+aclr_engine_eco,die_area_um2,9.84096e+06
+aclr_engine_eco,excepted_endpoints,1932
+aclr_engine_eco,exceptions,44
+aclr_engine_eco,hold_slack_ns,0.085645
+aclr_engine_eco,max_delays_ns,67.14
+aclr_engine_eco,multicycles,3
+aclr_engine_eco,period_ns,7.14
+aclr_engine_eco,power_mw,209.079
+aclr_engine_eco,setup_slack_ns,0.102314
+aclr_engine_eco,synth_cells,3499
+aclr_engine_eco,timed_endpoints,10170
+aclr_engine_eco,wire_length_um,2.18793e+06
 aclr_slice,bench_filtered_samples_per_kcycle,500
 aclr_slice,cell_area_um2,776563
 aclr_slice,core_area_um2,2.12129e+06

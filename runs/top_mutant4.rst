@@ -125,7 +125,8 @@ or while one is in progress, waits until the slice has answered (interface
 specification, Where requests meet). The design then returns word j in the
 last case of the table above, as the mutant does, and the bench's run
 ``bist_order`` checks that word. Mutant 4 was judged again with the patched
-RTL and bench (``signoff/aclr_engine_eco.toml``, function group of run 55):
-the draw is the same, and mutant 4 survives, with 96.7% of the mutants and
-100% of the control mutants caught as before. The one difference that is
+RTL and bench (``signoff/aclr_engine_eco.toml``, function group of run 55,
+and the ECO's sign-off in run 56): the draw is the same, and mutant 4
+survives, with 96.7% of the mutants and 100% of the control mutants caught
+as before. The one difference that is
 left is the cycle in which a stopped slice answers, which no rule fixes.

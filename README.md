@@ -28,28 +28,32 @@ Releases, each with its commit (a clone carries no tags):
 | 1.1 | `v1.1` | `973c27d` | `runs/release_1_1.rst`, run 42 of `8b51c47` |
 | 1.2 | `v1.2` | `a381e2b` (flow; the tag is on the records commit that follows it) | `runs/release_1_2.rst`, run 49 of `a381e2b` |
 | 1.2.1 | `v1.2.1` | `91b58c7` (flow; the tag is on the records commit that follows it) | `runs/release_1_2_1.rst`, run 52 of `91b58c7`; `runs/repeatable_build.rst` |
+| 1.3 | `v1.3` | `1c003bd` (flow; the tag is on the records commit that follows it) | `runs/release_1_3.rst`, run 56 of `1c003bd`; `runs/bist_start_order_eco.rst` |
 
-Release 1.3 fixes a functional bug of releases 1.0 to 1.2.1 as an ECO on
-the released top: a memory BIST start taken in the same core cycle as a
-coefficient access, or while one is in progress, now waits until the slice
-has answered, so the access returns its own word (interface specification,
-Where requests meet). The fix is a patch of the RTL and the bench in
-`eco/bist_start_order/`, applied to a copy under `build/eco`, and a scripted
-edit of the frozen top's routed database that adds three cells and
-reroutes six nets (implementation manual, Functional ECO). Run 55 built it
-on release 1.2.1's build and ran the ECO's sign-off configuration
-`signoff/aclr_engine_eco.toml` in parts: every check that ran passed (setup
-+0.102 ns, hold +0.086 ns, cells added 3, moved 0, nets rerouted 26), and
-the bench's new run `bist_order` fails on the frozen RTL with 14 failures
-and passes on the patched RTL and on the ECO's routed netlist
-(`runs/bist_start_order_eco.rst`). Release 1.3's own `make signoff` (run
-56, commit `1c003bd`) has not finished yet, so release 1.3 is not signed
-off and release 1.2.1 stays the hand-off until it is. Run 54 separated the
-closure ECO's load margin from build variation on the top's worst path
-(`runs/load_margin.rst`): the margin costs it 0.037 ns of the 0.192 ns
-fall since run 48.
+Release 1.3 (tag `v1.3`) is the hand-off. It fixes a functional bug of
+releases 1.0 to 1.2.1 as an ECO on the released top: a memory BIST start
+taken in the same core cycle as a coefficient access, or while one is in
+progress, now waits until the slice has answered, so the access returns its
+own word (interface specification, Where requests meet); the older releases
+can return another word or lose a write with `reg_err` low. The fix is a
+patch of the RTL and the bench in `eco/bist_start_order/`, applied to a
+copy under `build/eco`, and a scripted edit of the frozen top's routed
+database that adds three cells and reroutes six nets (implementation
+manual, Functional ECO). The slice and the frozen top are release 1.2.1's.
+Run 56, a `make signoff` of `1c003bd` from a clean clone with `build/` a
+link, exited 0 in 2 h 41 min: SIGNOFF PASS for the slice (28 checks), the
+frozen top (31, its record check holding it to release 1.2.1's figures)
+and the ECO's top (30), every own check passing on the slice and the ECO's
+top, and all seven planted faults caught. The frozen layouts' stage
+digests equal run 52's. `signoff run --release` then passed the slice (30
+checks) and the ECO's top (32). The bench's new run `bist_order` fails on
+the frozen RTL with 14 failures and passes on the patched RTL and on the
+ECO's routed netlist (`runs/bist_start_order_eco.rst`,
+`runs/release_1_3.rst`). Run 54 separated the closure ECO's load margin
+from build variation on the top's worst path (`runs/load_margin.rst`): the
+margin costs it 0.037 ns of the 0.192 ns fall since run 48.
 
-Release 1.2.1 (tag `v1.2.1`) is the hand-off. It is release 1.2 with a top
+Release 1.2.1 is release 1.2 with a top
 build that repeats: the top's clock spine numbered some of its buffers in
 the order of their nets' object addresses, which change from run to run, so
 two builds of the top from one slice differed from the clock tree stage on
@@ -90,18 +94,19 @@ that layout. Release 1.1 (run 42) and release 1.0 are kept as history; run
 48, the first clean run of the trees, failed the top on one pin 0.2 fF over
 its load limit, which the ECO's load margin in `a381e2b` closed.
 
-The table gives run 52's figures, which equal run 49's; figures not read
-again in run 52 name their source.
+The table gives run 56's figures for the slice and the ECO's top (the
+frozen top's equal run 52's); figures not read again in run 56 name their
+source.
 
-| Target | Required | Run 52 | Source |
+| Target | Required | Run 56 | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice +0.375 ns; top +0.099 ns | sign-off |
-| Hold, every corner | slack >= 0 | slice +0.057 ns; top +0.084 ns | sign-off |
-| Port skew at the clock port | slice 0.5 ns, top 0.5 ns (`clk`) | slice 0.051 ns; top 0.061 ns (slow) | sign-off |
+| Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice +0.375 ns; top +0.102 ns (frozen +0.099 ns) | sign-off |
+| Hold, every corner | slack >= 0 | slice +0.057 ns; top +0.086 ns (frozen +0.084 ns) | sign-off |
+| Port skew at the clock port | slice 0.5 ns, top 0.5 ns (`clk`) | slice 0.051 ns; top 0.060 ns (slow) | sign-off |
 | Clock-pin slew | <= 150 ps | slice 74 ps; top 56 ps | sign-off |
-| Clock skew at the registers | <= 0.2 ns | slice 0.186 ns over 4,883 flops; top `clk` 0.128 ns, `reg_clk` 0.073 ns, `jtag_tck` 0.112 ns | own level figures |
-| Slice clock offsets (flat) | <= 0.2 ns | +0.048, +0.068, +0.079, +0.067 ns | own flat timing |
-| Flat timing, both netlists | slack >= 0 | setup +0.099 ns (slow), hold +0.057 ns (fast) | own flat timing |
+| Clock skew at the registers | <= 0.2 ns | slice 0.186 ns over 4,883 flops; top `clk` 0.130 ns, `reg_clk` 0.071 ns, `jtag_tck` 0.113 ns | own level figures |
+| Slice clock offsets (flat) | <= 0.2 ns | +0.046, +0.066, +0.077, +0.065 ns | own flat timing |
+| Flat timing, both netlists | slack >= 0 | setup +0.102 ns (slow), hold +0.057 ns (fast) | own flat timing |
 | Slice outline | 1.5:1 at 53% | 1,188.96 x 1,784.16 um core (1.501); 51.4% routed (the project's check allows 51 to 55%) | own level figures |
 | Channels between slices | <= 30 um | 29.76 um | `flow/aclr_engine/config.mk` |
 | Filtered samples per kcycle (full load) | >= 499 | 500 | sign-off bench, run `workload` |
@@ -110,13 +115,13 @@ again in run 52 name their source.
 | No SRAM enabled without an access | none | no enable at any of the 48 macro ports in the bench's checked windows (idle, register accesses, after a core reset, between memory BIST runs), on RTL and both levels' netlists | sign-off bench and gatesim |
 | Idle power / full load | <= 15% | 2.3% (5.22 of 226.40 mW of standard cells) | own check |
 | Partial load / full load | <= 40% | 26.8% (60.62 mW) | own check |
-| Full-load power, standard cells, and the clock network's share | none set | 196.17 mW of standard cells (SRAMs left out), clock network 54.40 mW (27.7%), against 245.76 and 103.20 mW (42.0%) in release 1.1 | sign-off's power per level, `runs/power_recovery.rst` |
+| Full-load power, standard cells, and the clock network's share | none set | 196.17 mW of standard cells (SRAMs left out), clock network 54.40 mW (27.7%), against 245.76 and 103.20 mW (42.0%) in release 1.1 (run 52; the ECO's top reads 209.079 mW in all against the frozen top's 209.077) | sign-off's power per level, `runs/power_recovery.rst` |
 | Static IR drop per level at full load | <= 0.8% each (1.6% together) | slice 0.103% (VDD), 0.091% (VSS) at 50.4 mW; top 0.388% (VDD), 0.378% (VSS) at 209.1 mW with the four slices | sign-off; maps in `runs/` |
 | DRC and LVS | clean | clean at both levels (kit decks) | sign-off |
-| Slice size | 17,500 cells (estimate) | 38,666 logic cells without buffers and ties (not read again in run 52); planned size corrected | `runs/synthesis.rst` |
+| Slice size | 17,500 cells (estimate) | 38,666 logic cells without buffers and ties (not read again since run 52); planned size corrected | `runs/synthesis.rst` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 26 / 17; top 29 / 20 | sign-off |
 | Coverage (lines / branches) | 90% / 90% | slice 98.3% / 96.7%; top 98.6% / 97.4% | sign-off |
-| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on run 52's routed netlists | `make acceptance` |
+| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on run 52's routed netlists (run 56: see `runs/release_1_3.rst`) | `make acceptance` |
 
 The RTL is frozen at commit `d132869`; the specification (RTL freeze) lists
 the two assertion changes since, with their reasons.
@@ -161,7 +166,7 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 | `make eco-sources`, `eco-synth` | the copy of `rtl` and `tb` with the patches of `eco/bist_start_order` under `build/eco/bist_start_order`, and its synthesis for equivalence |
 | `make top-functional`, `top-functional-views` | the functional ECO on the frozen top's routed layout (flow variant `eco`), written as the flow variant `bist_start_order`, and that top's views |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics and the constraints of each mode for the slice and the ECO's top, in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout to GDS and views, then the functional ECO, the whole sign-off of the slice and the ECO's top with `--record` and of the frozen top without it (so that its record holds the rebuild to release 1.2.1's figures), the hand-off views, then the project's own scripts on the slice and the ECO's top and their planted faults; took about five hours for release 1.0, 3 h 31 min for run 41, 2 h 12 min for run 42, 2 h 32 min for run 49 and 2 h 25 min for run 52 on 15-core machines |
+| `make signoff` | both levels from a clean checkout to GDS and views, then the functional ECO, the whole sign-off of the slice and the ECO's top with `--record` and of the frozen top without it (so that its record holds the rebuild to release 1.2.1's figures), the hand-off views, then the project's own scripts on the slice and the ECO's top and their planted faults; took about five hours for release 1.0, 3 h 31 min for run 41, 2 h 12 min for run 42, 2 h 32 min for run 49, 2 h 25 min for run 52 and 2 h 41 min for run 56 (with the ECO and a third sign-off) on 15-core machines |
 | `make scan-sim`, `four-state`, `flat-timing`, `level-figures`, `power-ratios`, `gated-flops` | the project's own sign-off scripts, each with a `fault-` target that plants a fault it must catch |
 | `make acceptance` | MBIST and TAP acceptance simulation of the routed netlists, with one planted macro fault |
 | `make power-workloads`, `make drop-maps` | sign-off's power and drop for the idle and partial-load runs at both levels, and the drop map of each rail |

@@ -134,5 +134,4 @@ Not checked
 
 Repeatability is shown at 8 threads on one machine, and for the ECO at 4
 and 8 threads. The ECO's configuration lists no planted fault of its own.
-``make check`` and ``make cases`` ran in continuous integration, not
-through a link. The open items of release 1.2.1 stand (README).
+``make check`` and ``make cases`` were not run through a link. The open items of release 1.2.1 stand (README).

@@ -38,23 +38,23 @@ own word (interface specification, Where requests meet); the older releases
 can return another word or lose a write with `reg_err` low. The fix is a
 patch of the RTL and the bench in `eco/bist_start_order/`, applied to a
 copy under `build/eco`, and a scripted edit of the frozen top's routed
-database that adds three cells and reroutes six nets (implementation
-manual, Functional ECO). The slice and the frozen top are release 1.2.1's.
+database that adds three cells and rewires six nets, 26 nets rerouted in
+all with their neighbours (implementation manual, Functional ECO). The slice and the frozen top are release 1.2.1's.
 Run 56, a `make signoff` of `1c003bd` from a clean clone with `build/` a
 link, exited 0 in 2 h 41 min: SIGNOFF PASS for the slice (28 checks), the
 frozen top (31, its record check holding it to release 1.2.1's figures)
 and the ECO's top (30), every own check passing on the slice and the ECO's
 top, and all seven planted faults caught. The frozen layouts' stage
 digests equal run 52's. `signoff run --release` then passed the slice (30
-checks) and the ECO's top (32). The bench's new run `bist_order` fails on
+checks) and the ECO's top (32), and acceptance passed 14 of 14 on the
+ECO's top. The bench's new run `bist_order` fails on
 the frozen RTL with 14 failures and passes on the patched RTL and on the
 ECO's routed netlist (`runs/bist_start_order_eco.rst`,
 `runs/release_1_3.rst`). Run 54 separated the closure ECO's load margin
 from build variation on the top's worst path (`runs/load_margin.rst`): the
 margin costs it 0.037 ns of the 0.192 ns fall since run 48.
 
-Release 1.2.1 is release 1.2 with a top
-build that repeats: the top's clock spine numbered some of its buffers in
+Release 1.2.1 is release 1.2 with a top build that repeats: the top's clock spine numbered some of its buffers in
 the order of their nets' object addresses, which change from run to run, so
 two builds of the top from one slice differed from the clock tree stage on
 and read setup from +0.099 to +0.250 ns. The spine and the closure ECO now

@@ -224,13 +224,55 @@ top-functional-views: platform
 			VIEWS_SDC=$(CURDIR)/constraints/aclr_engine_views.sdc || exit 1 ; \
 	done
 
+# scan chain recovery
+# Release 1.4 re-stitches the slice's chains along its clock tree on the
+# routed slice after its closure ECO (flow variant eco). The first round
+# removes the hold buffers of the shift paths, re-stitches, places the spare
+# cells and routes (variant scan_order1); sign-off extracts that layout, and
+# the second round repairs hold on the extraction (variant scan_order), from
+# which the recovery's sign-off, views and hand-off read. The spare grid and
+# the hold margin are derived in the implementation manual (Scan chain
+# recovery).
+slice_scan_order := $(build)/aclr_slice/results/ihp-sg13g2/aclr_slice/scan_order
+scan_round = $(slice) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_scan_order.tcl \
+	RUN_LOG_NAME_STEM=6_eco_$(2) ECO_ROUND=$(2) ECO_PARASITICS=$(build)/signoff/$(3)/parasitics ECO_RESULTS=$(4) \
+	ECO_SPARE_PITCH=130 ECO_SPARE_REACH=150 ECO_HOLD_MARGIN=0.05
+
+.PHONY: slice-scan-order slice-scan-order-views
+slice-scan-order: platform
+	rm -rf $(slice_scan_order) $(slice_scan_order)1
+	signoff run signoff/aclr_slice.toml --only parasitics -j 4 --out $(build)/signoff/aclr_slice_eco_input
+	$(call scan_round,eco,stitch,aclr_slice_eco_input,$(slice_scan_order)1)
+	$(slice) FLOW_VARIANT=scan_order1 do-6_report
+	signoff run signoff/aclr_slice_scan_order.toml --only parasitics -D variant=scan_order1 -j 4 \
+		--out $(build)/signoff/aclr_slice_scan_order1_input
+	$(call scan_round,scan_order1,hold,aclr_slice_scan_order1_input,$(slice_scan_order))
+	$(slice) FLOW_VARIANT=scan_order do-6_report do-gds
+	LAYOUT_ROUTED=1 $(call picture,aclr_slice,6_final,scan_order,scan_order)
+
+# The removed hold buffers stand under except in the recovery's frozen check.
+# The list is written from the first round's, and committed.
+.PHONY: scan-order-except
+scan-order-except:
+	python3 scripts/frozen_except.py $(slice_scan_order)1/removed_hold_buffers.txt \
+		signoff/aclr_slice_scan_order.toml "make scan-order-except"
+
+slice-scan-order-views: platform
+	for corner in slow fast typ; do \
+		$(slice) FLOW_VARIANT=scan_order run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+			RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner VIEWS_DIR=$(build)/aclr_slice/views_scan_order \
+			VIEWS_SDC=$(CURDIR)/constraints/aclr_slice_views.sdc || exit 1 ; \
+	done
+
 # hand-off views
 # GDS, abstract LEF, Liberty at three corners, netlist, parasitics at three
-# corners and the constraints of each mode, for the slice after its closure
-# ECO and the top after the functional ECO. The parasitics are sign-off's
-# own extraction.
+# corners, the constraints of each mode and the scan chain order (chain,
+# position, flop, clock edge, written from the routed database), for release
+# 1.4: the slice after its scan chain recovery and the top after the
+# functional ECO. The parasitics are sign-off's own extraction.
 handoff_dir := $(build)/handoff
-handoff_levels := aclr_slice:eco:views:aclr_slice aclr_engine:$(eco_name):views_$(eco_name):aclr_engine_eco
+handoff_levels := aclr_slice:scan_order:views_scan_order:aclr_slice_scan_order \
+	aclr_engine:$(eco_name):views_$(eco_name):aclr_engine_scan_order
 handoff:
 	rm -rf $(handoff_dir)
 	set -e; for entry in $(handoff_levels); do \
@@ -249,6 +291,8 @@ handoff:
 		for mode in func shift bist; do \
 			cp constraints/$${level}_$$mode.sdc $(handoff_dir)/$$level/ ; \
 		done ; \
+		LEVEL=$$level ODB=$$results/6_final.odb OUT=$(handoff_dir)/$$level/$${level}_scan_order.csv \
+			openroad -exit -no_init -no_splash scripts/scan_order.tcl ; \
 	done
 	ls -l $(handoff_dir)/*
 

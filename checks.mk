@@ -22,24 +22,31 @@ synth-netlists: $(signoff_slice)/1_synth.v $(signoff_top)/1_synth.v
 include scripts/checks_own.mk
 
 # full sign-off
-# Rebuilds both levels to GDS, then the functional ECO on the frozen top, runs
-# the whole sign-off of the slice and the ECO's top with --record, and of the
-# frozen top without it, so that its record check holds the rebuild to the
-# committed figures of release 1.2.1. Then it builds the hand-off views and
-# runs the project's own checks on the routed slice and the ECO's top and
-# their planted faults. The slice's sign-off runs beside the top's flow, and
-# the two tops' sign-off after both, because they read the slice's power from
-# the slice's run. Every step runs, and the target fails if any of them
-# failed.
+# Rebuilds both levels to GDS and the functional ECO on the frozen top, which
+# are release 1.3's layouts, then the scan chain recovery on the slice, which
+# with release 1.3's top is release 1.4. Sign-off judges the slice and the
+# ECO's top with --record, so that record holds the rebuild to the committed
+# figures of release 1.3, the frozen top without it (release 1.2.1's
+# figures), and the recovered slice and the top with it with --record. Then
+# it builds the hand-off views and runs the project's own checks and their
+# planted faults on release 1.4's layouts. The slice's sign-off and the
+# recovery run beside the top's flow, and each top's sign-off after the
+# slice run whose power it reads. Every step runs, and the target fails if
+# any of them failed.
 .PHONY: signoff own-faults
-own-faults: fault-scan-sim fault-four-state fault-flat-timing fault-level-figures \
-	fault-power-ratios fault-gated-flops fault-tap-release
+own-faults: fault-scan-sim fault-scan-order fault-four-state fault-flat-timing fault-level-figures \
+	fault-power-ratios fault-gated-flops fault-hold-buffers fault-tap-release
+
+release_1_4 := SLICE_VARIANT=scan_order SLICE_SIGNOFF=aclr_slice_scan_order \
+	SLICE_VIEWS=build/aclr_slice/views_scan_order ENGINE_SIGNOFF=aclr_engine_scan_order
 
 signoff:
 	$(MAKE) slice-synth slice $(signoff_slice)/1_synth.v
 	mkdir -p build/logs
 	status=0; \
 	signoff run signoff/aclr_slice.toml --record -j 4 >build/logs/signoff_aclr_slice.log 2>&1 & slice_run=$$!; \
+	( $(MAKE) slice-scan-order slice-scan-order-views && \
+		signoff run signoff/aclr_slice_scan_order.toml --record -j 4 ) >build/logs/scan_order.log 2>&1 & recovery_run=$$!; \
 	$(MAKE) top $(signoff_top)/1_synth.v || status=1; \
 	$(MAKE) eco-synth top-functional top-functional-views || status=1; \
 	wait $$slice_run || status=1; \
@@ -48,17 +55,20 @@ signoff:
 	signoff run signoff/aclr_engine_eco.toml --record -j 7 || status=1; \
 	wait $$frozen_run || status=1; \
 	cat build/logs/signoff_aclr_engine.log; \
+	wait $$recovery_run || status=1; \
+	cat build/logs/scan_order.log; \
+	signoff run signoff/aclr_engine_scan_order.toml --record -j 12 || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) -k own-checks STAGE=6_final || status=1; \
-	$(MAKE) -k own-faults STAGE=6_final || status=1; \
+	$(MAKE) -k own-checks STAGE=6_final $(release_1_4) || status=1; \
+	$(MAKE) -k own-faults STAGE=6_final $(release_1_4) || status=1; \
 	exit $$status
 
 # power and drop per workload
 # Sign-off's power and ir checks for the bench's idle and partial-load runs,
 # each level in a folder of its own, then the drop map of each rail at full
-# load from the whole sign-off run. The top is the ECO's.
+# load from the whole sign-off run, on release 1.4's layouts.
 workloads := idle partial
-workload_levels := aclr_slice aclr_engine_eco
+workload_levels := aclr_slice_scan_order aclr_engine_scan_order
 
 .PHONY: power-workloads drop-maps
 power-workloads:
@@ -68,7 +78,7 @@ power-workloads:
 	done; done; exit $$status
 
 drop-maps:
-	set -e; for pair in aclr_slice:aclr_slice aclr_engine:aclr_engine_eco; do \
+	set -e; for pair in aclr_slice:aclr_slice_scan_order aclr_engine:aclr_engine_scan_order; do \
 		level=$${pair%%:*}; run=build/signoff/$${pair#*:}/ir; \
 		python3 scripts/drop_map.py $$run/VDD.voltage.csv runs/$${level}_drop_vdd.png --supply 1.2 ; \
 		python3 scripts/drop_map.py $$run/VSS.voltage.csv runs/$${level}_drop_vss.png --supply 0 ; \

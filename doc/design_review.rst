@@ -285,3 +285,89 @@ and on cases that the rule does not cover.
      - The crossing table gives the handshake.
      - the ``crossings`` check of sign-off (synchronisers named in the
        configuration)
+
+Scan chain recovery
+-------------------
+
+The recovery's plan (implementation manual, Scan chain recovery) was
+reviewed before its first trial, with the specification, the constraints and
+release 1.3's routed slice, over a link between leaves of different latency
+at the fast corner, the chain ends at the slice's scan pins, a
+synchroniser's first stage, a flop behind a clock gate opened by
+``test_mode``, and the hold of ``scan_in`` and ``scan_out`` at the top. The
+reviewer ran the plan's order on the database and routed and extracted its
+first round. Found without fault: the worst rising link (0.065 ns of clock)
+keeps +0.064 ns of hold on extraction, the synchroniser's first stage sits
+mid-chain ahead of its second, every clock gate takes its test enable from
+``test_mode`` and capture paths do not change, the top's ``scan_out`` hold
+keeps 1.33 ns or more, the chains keep 1,221, 1,221, 1,221 and 1,220 flops,
+and the slice has no falling-edge flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The shift margin was to be derived from the first round's timer
+       against extraction, but a rewired ``Q`` net keeps its old extracted
+       wire in that session (``trace_wdata[62]`` read 111 fF for 8 fF
+       routed). The reading was off by -0.193 to +0.179 ns, and the
+       margin so derived (0.18 ns) would have put buffers on about 974
+       links.
+     - serious
+     - The first round is not timed. Hold is repaired only on sign-off's
+       extraction of the first round, at the closure ECO's 0.05 ns.
+     - second round's message FLW 977 (worst shift hold on the extraction)
+       and sign-off's hold of the recovered slice in every mode
+   * - Two margins by mode cannot differ: the ``SCD`` hold arc has no
+       condition, so the functional pass times every shift link too.
+     - minor
+     - One hold pass at 0.05 ns, which binds shift and functional paths
+       alike.
+     - second round's repair log
+   * - Each chain began on the latest leaf of its first group: chain 2's
+       first flop moved from 1.0545 to 1.0882 ns of clock, which took the
+       top's worst ``scan_in`` hold from 0.086 to about 0.052 ns.
+     - minor
+     - A chain's first group is visited from the earliest clock.
+     - sign-off of the top with the recovered slice's views
+       (``aclr_engine_scan_order``), shift hold at the fast corner
+   * - Chain 3 ends about 1,800 um from its pin, and its new last flop
+       (``sg13g2_sdfrbpq_1``) drove the whole route, 0.24 pF and a 1.53 ns
+       edge at the slow corner.
+     - minor
+     - A chain whose last flop lies more than 500 um from its pin gets an
+       ``sg13g2_buf_8`` beside that flop (``scan_out_drive_N``).
+     - sign-off's electrical check of the recovered slice
+   * - The 148.6 um grid left the farthest point 150.1 um from a group
+       centre, and one function up to 163.6 um (``sg13g2_tielo``), while
+       the script only printed the figure.
+     - minor
+     - A grid of 10 by 14 groups (at most 130 um apart), and the reach is
+       checked for every function on a 10 um raster, plus one step, and
+       stops the round above 150 um (message FLW 982).
+     - first round's message FLW 981
+   * - The claim that the reorder adds little wire was wrong: link length
+       rose from 99.4 to 165.6 mm and ``Q`` net wire from 57.7 to
+       69.8 pF, because 538 of the 827 leaves spread over more than 30 um.
+     - minor
+     - A leaf's flops are walked by nearest neighbour from the chain's last
+       place, and the text states the gain as measured.
+     - power of the recovered slice against release 1.3 (``runs``)
+   * - The first round rerouted 5,204 existing nets, 30 of them clock nets;
+       single flops moved by -18.6 to +31.2 ps at the slow corner and setup
+       fell from +0.375 to +0.34 ns, with no recheck in the plan.
+     - minor
+     - The router moves neighbours on a routed database and no setting holds
+       them. Setup, clock skew and the slice's clock offsets are judged on
+       the recovered slice.
+     - sign-off's slack and clocks checks, flat timing and level figures
+   * - The text put the scan pins on the west edge (they are on the south
+       edge, x 35 to 65 um), counted clock gates among the leaves (all 827
+       are buffers) and misnamed the spare cells.
+     - minor
+     - Corrected.
+     - none

@@ -1220,7 +1220,7 @@ go straight to ports 0 to 15, and the top's own chains use ports 16 to 19.
      - Flops
    * - 16, 17
      - ``clk``
-     - 386 each
+     - 387 each
    * - 18
      - ``jtag_tck``
      - 134
@@ -1230,3 +1230,220 @@ go straight to ports 0 to 15, and the top's own chains use ports 16 to 19.
 
 Chain 18 holds the falling-edge ``jtag_tdo`` flop, whose shift into the next
 rising-edge flop has half of the 40 ns scan cycle.
+
+Release 1.4 re-stitches the slice's chains along its clock tree on the routed
+layout (Scan chain recovery). Its chains then follow the tree's leaves, and
+the top's chains are unchanged.
+
+Scan chain recovery
+-------------------
+
+The slice's chains were stitched by location after global placement, before
+the clock tree existed, and the flow repaired hold on them at the fast corner
+with its margin of 0.15 ns (``HOLD_SLACK_MARGIN``) on estimated parasitics.
+Neighbours in a chain sit on different clock leaves, and most shift links
+have less than 0.15 ns of hold slack with no delay between them, so the
+released slice carries about 1,100 hold buffers (``sg13g2_dlygate4sd3_1``)
+whose outputs reach only ``SCD`` pins. They sit on ``Q`` nets and switch with
+their flops' data in every mode. Release 1.4 removes them, re-stitches the
+chains in the order of the released clock tree, repairs what hold then
+needs on sign-off's extraction, and gives the freed sites to spare cells. It
+is an ECO on the released slice's routed database after its closure ECO
+(variant ``eco``), so the clock tree, every other cell and the slice's
+clock offsets, on which the top was balanced, stay as released.
+
+Chain order
+~~~~~~~~~~~
+
+A leaf is the last clock buffer that drives a flop's clock pin (in the
+released slice, 827 leaves of 1 to 8 flops, all buffers, since every clock
+gate drives a stage of buffers). A leaf's clock arrival is the mean over its
+flops at the fast corner on sign-off's extraction of the released slice, and
+its place is the centre of its flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - Leaves are sorted by the height of their centre and cut into four
+       parts of 1,221, 1,221, 1,221 and 1,220 flops, as now. A leaf that
+       straddles a cut is split by height
+     - each chain keeps its ``scan_in`` and ``scan_out`` pins (on the south
+       edge, x 35 to 65 um) and its region, and the longest chain is no
+       longer than now
+   * - In each part the chain snakes through an even number of bands of
+       about 30 um by leaf centre, east in the first band, west in the next,
+       so that it starts and ends at the west side
+     - the released stitch's bands, which keep every link off the middle
+       macro pair
+   * - In a band, leaves follow their centres along the band's direction;
+       leaves whose centres lie within 30 um of the first of a group are
+       one group, visited in falling order of clock arrival
+     - a link from a later clock to an earlier one gains hold slack; the one
+       link from a group's last (earliest) leaf to the next group's first
+       (latest) is the only one that can rise
+   * - The first group of each chain is visited in rising order instead
+     - ``scan_in`` then meets the earliest clock of the region, and the
+       top's ``scan_in`` hold stays as released
+   * - A leaf's flops are walked by nearest neighbour from the chain's last
+       place
+     - flops of one leaf see the clock within a few picoseconds, so only the
+       wire matters inside a leaf, and most leaves spread over more than a
+       band
+   * - A chain never ends on the first stage of a synchroniser: the last
+       other flop is moved to the end, as the released stitch does
+     - the synchroniser's output would otherwise reach ``scan_out`` in
+       capture, which ``crossings`` fails
+   * - A chain whose last flop lies more than 500 um from its pin gets an
+       ``sg13g2_buf_8`` beside that flop (``scan_out_drive_N``)
+     - chain 3 ends about 1,800 um from its pin, and a ``_1`` scan flop
+       drove 0.24 pF there in the first trial
+
+The reorder lengthens the chains' wire: in the plan's first trial, before
+the nearest-neighbour walk, links grew from 99.4 to 165.6 mm and the ``Q``
+nets' wire from 57.7 to 69.8 pF, about 8.7 pJ a transition against the
+27 pJ of the removed buffers.
+
+Hold margin
+~~~~~~~~~~~
+
+The first round re-stitches and routes with no new delay cell. Its own
+timer cannot judge the new links: a rewired ``Q`` net keeps its old
+extracted wire in that session, and the plan's first trial read the links
+-0.193 to +0.179 ns away from sign-off's extraction of the routed result.
+Sign-off extracts the first round's layout, and the second round repairs
+hold on that extraction, which is sign-off's own, so the only difference
+left between its timer and sign-off lies on the nets of the buffers that it
+adds. That is the case that the closure ECO's margin of 0.05 ns was set for,
+and it is kept. The ``SCD`` hold arc has no condition, so shift links are
+timed in every mode, and one pass at 0.05 ns serves shift and functional
+paths alike. The second round writes every shift link's slack as its timer
+reads it after repair (``shift_hold_repaired.txt``), and the record of the
+recovery holds it against the extraction of the result.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups stand on a grid of 10 by 14 points over the core (at most
+130 um apart, ``ECO_SPARE_PITCH``), each in the free sites nearest its grid
+point. The first round then checks, for every function of the group, the
+distance from every point where a cell can stand (a 10 um raster outside the
+macros, plus one raster step) to the nearest copy of that function, and stops
+above 150 um (``ECO_SPARE_REACH``, message FLW 982). A metal-only change then
+adds at most about 300 um of wire to the net it joins, about 50 fF and a few
+tens of picoseconds at the slow corner through a ``_1`` cell, which the
+slice's setup slack covers on all but its worst paths. The same 150 um
+groups the closure ECO's clock sinks. The count follows from the grid, not
+from the sites that the buffers free. A spare cell has one free site either
+side, because an input pin that abutted its tie cell's output pin joined it
+with no wire in a trial, and sign-off's extraction then read the tie net as
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count in a group
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - ``sg13g2_buf_2``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_mux2_1``
+     - 1 each
+   * - ``sg13g2_tielo``
+     - 1, driving every input of the group
+   * - ``sg13g2_tiehi``
+     - 1, for a later change that needs a high input
+
+Cells are named ``spare_ROW_COLUMN_CELL_INDEX`` and the tie cell
+``spare_ROW_COLUMN_tielo`` (``spare_03_05_nand2_1_1`` is the second
+``sg13g2_nand2_1`` of the group in grid row 3, column 5), their outputs are
+left open and they are ``dont_touch``. No spare flop is placed: a flop would
+need a scan position, a clock leaf and an account in the gated-flop count and
+equivalence, and a later change that needs state can take a scan flop of the
+chain instead.
+
+Rounds
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Action
+   * - ``scan_order1``
+     - from the variant ``eco``: remove every hold buffer whose output
+       reaches only ``SCD`` pins (through other such buffers), re-stitch the
+       chains as above, place the spare groups and chain-end buffers in free
+       sites with every other cell locked, remove the wires of every net
+       that gained or lost a pin, route incrementally, repair antennas, fill
+   * - extraction
+     - sign-off's parasitics of ``scan_order1``
+   * - ``scan_order``
+     - on that extraction, hold repair to 0.05 ns, the new cells legalised
+       with every other cell locked, their nets routed again, antennas,
+       fill, then ``6_final``, GDS and the views (``views_scan_order``)
+
+``make slice-scan-order`` runs the rounds and ``make
+slice-scan-order-views`` writes the views.
+
+Sign-off
+~~~~~~~~
+
+The recovered slice has its own configuration,
+``signoff/aclr_slice_scan_order.toml``, with the slice's locked limits and
+the rest of ``signoff/aclr_slice.toml`` (``signoff/aclr_slice.common.toml``).
+Its ``[frozen]`` table starts from release 1.3's slice (variant ``eco``) and
+keeps ports, pins, pin order, outline, clock tree and placement, with the
+removed hold buffers under ``except``. The names are written into the
+configuration by ``make scan-order-except`` from the first round's list.
+``equiv`` and ``rtl`` compare the functional mode against the same synthesis
+and RTL as release 1.3. Its goals were set from the edit before the first
+run that judged them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 1,940
+     - 1,680 spare cells (140 groups of 12), at most four chain-end
+       buffers, fewer than 150 hold buffers of the second round (the aim),
+       and antenna diodes: the first round's reroute of about 4,400 nets took
+       70 in a trial, and 100 are allowed for both rounds
+   * - ``cells_removed``
+     - 1,085
+     - the hold buffers of the released slice whose outputs reach only
+       ``SCD`` pins (message FLW 970)
+   * - ``cells_moved``
+     - 0
+     - every released cell is locked in both rounds
+   * - ``nets_rerouted``
+     - 6,500
+     - 4,593 nets lose their wires in the first round (every ``Q`` net whose
+       ``SCD`` load changed, the scan port nets, the chain-end buffers' and
+       the spare groups' tie nets, message FLW 980) and up to about 450 in
+       the second (a hold buffer's two nets and its driver's); the detailed
+       router also moves neighbours while it clears its violations (the
+       plan's review routed 5,204 nets for 4,419 touched, 18% more), for
+       which a quarter more is allowed
+
+The top's layout is release 1.3's (the functional ECO's variant
+``bist_start_order``). ``signoff/aclr_engine_scan_order.toml`` signs it off
+with the recovered slice's views (``build/aclr_slice/views_scan_order``,
+``make slice-scan-order-views``), GDS and sign-off report, with a
+``[frozen]`` table that starts from the same database and keeps its ports,
+netlist, pins, pin order, outline, clock tree and placement, and goals of no
+added, removed, resized or moved cell and no rerouted net. Each top
+configuration names the slice views, GDS and variant that it was built
+with, so ``signoff/aclr_engine_eco.toml`` still signs off release 1.3's top
+against release 1.3's slice.
+
+The hold buffers are counted from each database by
+``scripts/hold_buffers.tcl``, on shift paths and elsewhere, with fewer than
+150 on shift paths as the slice's aim. The chain order of each level is
+written from its routed database by ``scripts/scan_order.tcl`` (chain,
+position, flop, clock edge) into the hand-off, and the own scan simulation
+checks every flop's position in that order at both levels.

@@ -8,15 +8,20 @@ CHECKS_WORK ?= build/work/checks
 OWN_THREADS ?= 3
 own_work := $(CHECKS_WORK)
 own_views := $(own_work)/$(STAGE)
-# The routed slice is the closure ECO's (flow variant eco), the routed top
-# the functional ECO's (ENGINE_VARIANT, whose sign-off run ENGINE_SIGNOFF
-# extracted it), and the placed ones the flow's own. ENGINE_VARIANT=eco
-# ENGINE_SIGNOFF=aclr_engine judge the frozen top.
+# The routed slice is SLICE_VARIANT, whose sign-off run SLICE_SIGNOFF
+# extracted it, the routed top the functional ECO's (ENGINE_VARIANT, whose
+# sign-off run ENGINE_SIGNOFF extracted it), and the placed ones the flow's
+# own. The defaults are release 1.3's layouts; make signoff judges release
+# 1.4's with SLICE_VARIANT=scan_order and the configurations of the
+# recovery. ENGINE_VARIANT=eco ENGINE_SIGNOFF=aclr_engine judge the frozen
+# top.
+SLICE_VARIANT ?= eco
+SLICE_SIGNOFF ?= aclr_slice
 ENGINE_VARIANT ?= bist_start_order
 ENGINE_SIGNOFF ?= aclr_engine_eco
 slice_base := build/aclr_slice/results/ihp-sg13g2/aclr_slice/base
 engine_base := build/aclr_engine/results/ihp-sg13g2/aclr_engine/base
-layout_variant := $(if $(filter 3_place,$(STAGE)),base,eco)
+layout_variant := $(if $(filter 3_place,$(STAGE)),base,$(SLICE_VARIANT))
 engine_variant := $(if $(filter 3_place,$(STAGE)),base,$(ENGINE_VARIANT))
 SLICE_ODB ?= build/aclr_slice/results/ihp-sg13g2/aclr_slice/$(layout_variant)/$(STAGE).odb
 ENGINE_ODB ?= build/aclr_engine/results/ihp-sg13g2/aclr_engine/$(engine_variant)/$(STAGE).odb
@@ -42,7 +47,7 @@ ENGINE_SPEF ?= $(own_views)/aclr_engine.spef
 CLOCKS ?= ideal
 slice_liberty := $(slice_base)
 else
-SLICE_SPEF ?= build/signoff/aclr_slice/parasitics/CORNER.spef
+SLICE_SPEF ?= build/signoff/$(SLICE_SIGNOFF)/parasitics/CORNER.spef
 ENGINE_SPEF ?= build/signoff/$(ENGINE_SIGNOFF)/parasitics/CORNER.spef
 CLOCKS ?= propagated
 slice_liberty := $(SLICE_VIEWS)
@@ -54,7 +59,7 @@ slow_spef = $(subst CORNER,slow_1p08V_125C,$(1))
 	fault-scan-sim fault-four-state fault-flat-timing fault-level-figures fault-power-ratios fault-gated-flops \
 	fault-tap-release
 
-own-checks: scan-sim four-state flat-timing level-figures power-ratios gated-flops
+own-checks: scan-sim hold-buffers four-state flat-timing level-figures power-ratios gated-flops
 
 # netlists from the databases
 view_liberty := $(check_libs)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(check_srams),$(check_libs)/$(sram)_typ_1p20V_25C.lib)
@@ -72,8 +77,33 @@ $(own_views)/aclr_engine.v: $(ENGINE_ODB)
 own_netlists := $(own_views)/aclr_slice.v $(own_views)/aclr_engine.v
 sim_netlists := $(own_views)/aclr_slice_sim.v $(own_views)/aclr_engine_sim.v
 
-scan-sim: $(own_netlists)
-	python3 -u scripts/scan_shift.py $(sim_netlists) $(own_views)/scan
+# scan order and hold buffers
+.PHONY: scan-orders hold-buffers fault-scan-order
+scan_orders := $(own_views)/scan_order_aclr_slice.csv $(own_views)/scan_order_aclr_engine.csv
+order_options = --slice-order $(1) --engine-order $(own_views)/scan_order_aclr_engine.csv
+write_order = mkdir -p $(own_views) && LEVEL=$(2) ODB=$(1) OUT=$(own_views)/scan_order_$(2).csv \
+	$(own_openroad) scripts/scan_order.tcl
+
+$(own_views)/scan_order_aclr_slice.csv: $(SLICE_ODB) scripts/scan_order.tcl
+	$(call write_order,$<,aclr_slice)
+
+$(own_views)/scan_order_aclr_engine.csv: $(ENGINE_ODB) scripts/scan_order.tcl
+	$(call write_order,$<,aclr_engine)
+
+scan-orders: $(scan_orders)
+
+hold-buffers:
+	mkdir -p $(own_views)
+	status=0; \
+	LEVEL=aclr_slice ODB=$(SLICE_ODB) LIST=$(own_views)/shift_hold_aclr_slice.txt \
+		$(own_openroad) scripts/hold_buffers.tcl || status=1; \
+	LEVEL=aclr_engine ODB=$(ENGINE_ODB) LIST=$(own_views)/shift_hold_aclr_engine.txt \
+		$(own_openroad) scripts/hold_buffers.tcl || status=1; \
+	exit $$status
+
+scan-sim: $(own_netlists) $(scan_orders)
+	python3 -u scripts/scan_shift.py $(sim_netlists) $(own_views)/scan \
+		$(call order_options,$(own_views)/scan_order_aclr_slice.csv)
 
 four-state: $(own_netlists)
 	python3 -u scripts/four_state.py $(sim_netlists) $(own_views)/four_state
@@ -118,12 +148,30 @@ own_faults := $(own_views)/faults
 fault-scan-sim fault-four-state fault-flat-timing fault-level-figures fault-power-ratios fault-gated-flops: \
 	export PENDING = /dev/null
 
-fault-scan-sim: $(own_netlists)
+fault-scan-sim: $(own_netlists) $(scan_orders)
 	mkdir -p $(own_faults)
 	python3 -u scripts/plant_fault.py cut-chain $(own_views)/aclr_slice_sim.v $(own_faults)/aclr_slice_cut.v
 	python3 -u scripts/scan_shift.py $(own_faults)/aclr_slice_cut.v $(own_views)/aclr_engine_sim.v $(own_faults)/scan \
-		| tee $(own_faults)/scan.log
+		$(call order_options,$(own_views)/scan_order_aclr_slice.csv) | tee $(own_faults)/scan.log
 	grep -q "^MISS aclr_engine.scan_chain_" $(own_faults)/scan.log
+
+# Release 1.3's slice, whose shift paths hold about 1,100 hold buffers, must
+# miss the aim of fewer than 150.
+.PHONY: fault-hold-buffers
+fault-hold-buffers: export PENDING = /dev/null
+fault-hold-buffers:
+	mkdir -p $(own_faults)
+	LEVEL=aclr_slice ODB=build/aclr_slice/results/ihp-sg13g2/aclr_slice/eco/6_final.odb \
+		$(own_openroad) scripts/hold_buffers.tcl | tee $(own_faults)/hold_buffers.log
+	grep -q "^MISS aclr_slice.shift_hold_buffers" $(own_faults)/hold_buffers.log
+
+fault-scan-order: export PENDING = /dev/null
+fault-scan-order: $(own_netlists) $(scan_orders)
+	mkdir -p $(own_faults)
+	python3 -u scripts/plant_fault.py wrong-order $(own_views)/scan_order_aclr_slice.csv $(own_faults)/scan_order_wrong.csv
+	python3 -u scripts/scan_shift.py $(sim_netlists) $(own_faults)/scan_order \
+		$(call order_options,$(own_faults)/scan_order_wrong.csv) | tee $(own_faults)/scan_order.log
+	grep -q "^MISS aclr_slice.scan_order_chain_" $(own_faults)/scan_order.log
 
 fault-four-state: $(own_netlists)
 	mkdir -p $(own_faults)

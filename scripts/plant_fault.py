@@ -68,10 +68,35 @@ def heavy_decode(source, target):
     print("capacitances of %d nets of %s in %s made 20 times larger" % (count, prefix, source))
 
 
+# The bench reads every flop after each of the last 16 shift cycles, and two
+# rising-edge flops at different depths of a chain never match in all reads.
+def wrong_order(source, target):
+    with open(source) as handle:
+        lines = handle.readlines()
+    found = {}
+    for index, line in enumerate(lines):
+        words = line.rstrip("\n").split(",")
+        if len(words) == 4 and words[0] == "1" and words[1] in ("10", "11"):
+            found[words[1]] = (index, words)
+    if sorted(found) != ["10", "11"] or any(words[3] != "rising" for _, words in found.values()):
+        sys.exit("no rising-edge flops at positions 10 and 11 of chain 1 in %s" % source)
+    (first, first_words), (second, second_words) = found["10"], found["11"]
+    first_words[2], second_words[2] = second_words[2], first_words[2]
+    lines[first] = ",".join(first_words) + "\n"
+    lines[second] = ",".join(second_words) + "\n"
+    with open(target, "w") as handle:
+        handle.write("# positions 10 and 11 of chain 1 swapped by scripts/plant_fault.py\n")
+        handle.writelines(lines)
+    print("%s and %s swapped at positions 10 and 11 of chain 1" % (second_words[2], first_words[2]))
+
+
 def main():
     if len(sys.argv) != 4:
-        sys.exit("usage: plant_fault.py cut-chain|unreset-tlast|ungated|heavy-spef|heavy-decode INPUT OUTPUT")
+        sys.exit("usage: plant_fault.py cut-chain|unreset-tlast|ungated|heavy-spef|heavy-decode|wrong-order INPUT OUTPUT")
     kind, source, target = sys.argv[1:4]
+    if kind == "wrong-order":
+        wrong_order(source, target)
+        return
     if kind == "heavy-spef":
         heavy_spef(source, target)
         return

@@ -5,9 +5,6 @@ patience = 4
 # the bench run whose activity gives power and drop; idle and partial load
 # are judged with -D workload=test=idle and test=partial
 workload = "test=workload"
-# the routed slice's views (make slice-views); the early check of the placed
-# top reads the placed slice's abstracts with -D slice_views=...
-slice_views = "build/aclr_slice/views"
 
 # kit memories: the kit's functional model with a monitor on each port's
 # enables, which the bench reads
@@ -22,12 +19,6 @@ model = ["tb/sram_models.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/sram_models.sv"]
-
-[[macro]]
-name = "aclr_slice"
-lef = "$slice_views/aclr_slice.lef"
-gds = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/eco/6_final.gds"
-lib = { slow = "$slice_views/aclr_slice_slow.lib", fast = "$slice_views/aclr_slice_fast.lib", typical = "$slice_views/aclr_slice_typ.lib" }
 
 # drivers and loads
 # Ports inside the chip are driven by a mid-strength buffer and load one

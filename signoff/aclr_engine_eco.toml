@@ -5,6 +5,17 @@ design = "build/eco/bist_start_order/design.json"
 [vars]
 stage = "6_final"
 variant = "bist_start_order"
+# the slice that the top was built with, release 1.3's after its closure ECO
+# (make slice-views); the early check of the placed top reads the placed
+# slice's abstracts with -D slice_views=...
+slice_views = "build/aclr_slice/views"
+slice_variant = "eco"
+
+[[macro]]
+name = "aclr_slice"
+lef = "$slice_views/aclr_slice.lef"
+gds = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/$slice_variant/6_final.gds"
+lib = { slow = "$slice_views/aclr_slice_slow.lib", fast = "$slice_views/aclr_slice_fast.lib", typical = "$slice_views/aclr_slice_typ.lib" }
 
 # equivalence against the patched RTL's own synthesis (make eco-synth)
 [files]

@@ -6,7 +6,8 @@ module scan_shift_tb;
   logic [19:0] scan_in = '0;
   wire [19:0] scan_out;
   int cycles;
-  logic [31:0] state = 32'h2545_F491;
+  int reads;
+  logic [15:0] states [20];
 
   // every clock runs at the 40 ns scan rate, in phase
   always #20 clock = ~clock;
@@ -42,23 +43,39 @@ module scan_shift_tb;
     .scan_out(scan_out)
   );
 
+  `include "scan_flops.svh"
+
+  function automatic logic [15:0] advance(logic [15:0] state);
+    return {1'b0, state[15:1]} ^ (state[0] ? 16'hB400 : 16'h0);
+  endfunction
+
   // Each line holds the bits shifted in at one rising edge and the chain
   // outputs sampled just before it. The input changes a quarter period after
-  // the rising edge, so the falling-edge flops see the same bit. The bits
-  // come from a xorshift generator, because the low bits of $random repeat
-  // after a few hundred draws and would make a chain's delay ambiguous.
+  // the rising edge, so the falling-edge flops see the same bit. Each chain
+  // takes its bits from a 16-bit maximal LFSR, started 3,000 steps after the
+  // previous chain. Every 16-bit window comes once in the 65,535-bit period,
+  // so a chain's delay is never ambiguous, and two flops at different depths
+  // of a chain differ in at least one of the last 16 reads of every flop.
   initial begin
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 2000;
+    if (!$value$plusargs("reads=%d", reads)) reads = 16;
+    states[0] = 16'hACE1;
+    for (int chain = 1; chain < 20; chain++) begin
+      states[chain] = states[chain - 1];
+      repeat (3000) states[chain] = advance(states[chain]);
+    end
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge clock);
       #10;
-      state = state ^ (state << 13);
-      state = state ^ (state >> 17);
-      state = state ^ (state << 5);
-      scan_in = state[31:12];
+      for (int chain = 0; chain < 20; chain++) begin
+        scan_in[chain] = states[chain][0];
+        states[chain] = advance(states[chain]);
+      end
       #28;
       $display("SHIFT %b %b", scan_in, scan_out);
+      if (cycle >= cycles - reads) read_flops(cycle);
     end
+    $display("SHIFT END");
     $finish;
   end
 

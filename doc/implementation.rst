@@ -1336,9 +1336,7 @@ tens of picoseconds at the slow corner through a ``_1`` cell, which the
 slice's setup slack covers on all but its worst paths. The same 150 um
 groups the closure ECO's clock sinks. The count follows from the grid, not
 from the sites that the buffers free. A spare cell has one free site either
-side, because an input pin that abutted its tie cell's output pin joined it
-with no wire in a trial, and sign-off's extraction then read the tie net as
-open.
+side, so that none of its pins abuts another cell's.
 
 .. list-table::
    :header-rows: 1
@@ -1351,14 +1349,20 @@ open.
        ``sg13g2_mux2_1``
      - 1 each
    * - ``sg13g2_tielo``
-     - 1, driving every input of the group
+     - 2
    * - ``sg13g2_tiehi``
-     - 1, for a later change that needs a high input
+     - 1
 
-Cells are named ``spare_ROW_COLUMN_CELL_INDEX`` and the tie cell
-``spare_ROW_COLUMN_tielo`` (``spare_03_05_nand2_1_1`` is the second
-``sg13g2_nand2_1`` of the group in grid row 3, column 5), their outputs are
-left open and they are ``dont_touch``. No spare flop is placed: a flop would
+A cell's inputs are tied in turn to the first ``sg13g2_tielo``, the
+``sg13g2_tiehi`` and the second ``sg13g2_tielo``, so that no cell has two
+inputs on one net. In two trials with every input on one tie net, three
+groups had a two-input cell whose inputs the router joined to each other and
+not, as sign-off's extraction read it, to the rest of the net.
+
+Cells are named ``spare_ROW_COLUMN_CELL_INDEX``, the tie cells included
+(``spare_03_05_tielo_0``, ``_tiehi_1``, ``_tielo_2``), so that
+``spare_03_05_nand2_1_1`` is the second ``sg13g2_nand2_1`` of the group in
+grid row 3, column 5. Their outputs are left open and they are ``dont_touch``. No spare flop is placed: a flop would
 need a scan position, a clock leaf and an account in the gated-flop count and
 equivalence, and a later change that needs state can take a scan flop of the
 chain instead.
@@ -1399,7 +1403,9 @@ removed hold buffers under ``except``. The names are written into the
 configuration by ``make scan-order-except`` from the first round's list.
 ``equiv`` and ``rtl`` compare the functional mode against the same synthesis
 and RTL as release 1.3. Its goals were set from the edit before the first
-run that judged them.
+run that judged them, and raised twice before that run: when the review's
+findings added 44 spare groups and the chain-end buffers, and when a trial's
+extraction read a tie net as open and each group got three tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -1408,8 +1414,8 @@ run that judged them.
      - Bound
      - Derivation
    * - ``cells_added``
-     - 1,940
-     - 1,680 spare cells (140 groups of 12), at most four chain-end
+     - 2,080
+     - 1,820 spare cells (140 groups of 13), at most four chain-end
        buffers, fewer than 150 hold buffers of the second round (the aim),
        and antenna diodes: the first round's reroute of about 4,400 nets took
        70 in a trial, and 100 are allowed for both rounds

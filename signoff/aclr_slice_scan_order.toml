@@ -1111,7 +1111,7 @@ except = [
 # recovery)
 [[goal]]
 figure = "cells_added"
-max = 1940
+max = 2080
 
 [[goal]]
 figure = "cells_removed"

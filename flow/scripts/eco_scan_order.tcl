@@ -306,25 +306,36 @@ if { $round eq "stitch" } {
   set core [$block getCoreArea]
   set columns [expr { int(ceil([$core dx] / double($dbu) / $pitch)) }]
   set rows [expr { int(ceil([$core dy] / double($dbu) / $pitch)) }]
-  set spare_cells {inv_1 inv_1 nand2_1 nand2_1 nor2_1 nor2_1 buf_2 a21oi_1 o21ai_1 mux2_1 tiehi}
+  set spare_cells {inv_1 inv_1 nand2_1 nand2_1 nor2_1 nor2_1 buf_2 a21oi_1 o21ai_1 mux2_1}
   set spares {}
   for { set row 0 } { $row < $rows } { incr row } {
     for { set column 0 } { $column < $columns } { incr column } {
       set x [expr { [$core xMin] + int(($column + 0.5) * [$core dx] / $columns) }]
       set y [expr { [$core yMin] + int(($row + 0.5) * [$core dy] / $rows) }]
       set prefix [format spare_%02d_%02d $row $column]
-      set low [odb::dbNet_create $block ${prefix}_low]
-      set tie [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] sg13g2_tielo] ${prefix}_tielo]
-      [$tie findITerm L_LO] connect $low
-      set group [list $tie]
+
+      # Three tie nets, so that no cell has two inputs on one net: two inputs
+      # of one cell on a tie net were joined by the router in a way that
+      # sign-off's extraction read as open, in three groups of two trials.
+      set ties {}
+      set group {}
+      foreach {cell pin suffix} {tielo L_LO low tiehi L_HI high tielo L_LO low_1} {
+        set net [odb::dbNet_create $block ${prefix}_$suffix]
+        set tie [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] sg13g2_$cell] ${prefix}_${cell}_[llength $ties]]
+        [$tie findITerm $pin] connect $net
+        lappend ties $net
+        lappend group $tie
+      }
       set index [dict create]
       foreach cell $spare_cells {
         set number [expr { [dict exists $index $cell] ? [dict get $index $cell] : 0 }]
         dict set index $cell [expr { $number + 1 }]
         set inst [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] sg13g2_$cell] ${prefix}_${cell}_$number]
+        set input 0
         foreach iterm [$inst getITerms] {
           if { [$iterm isInputSignal] } {
-            $iterm connect $low
+            $iterm connect [lindex $ties $input]
+            incr input
           }
         }
         lappend group $inst
@@ -337,9 +348,7 @@ if { $round eq "stitch" } {
       }
     }
   }
-  # One free site either side, because a spare input pin that abuts its tie
-  # cell's output pin joins it in the layout with no wire, and sign-off's
-  # extraction then reads the tie net as open (two groups in the first trial).
+  # One free site either side, so that no spare pin abuts another cell's.
   set_placement_padding -instances [lmap inst $spares { $inst getName }] -left 1 -right 1
   utl::info FLW 975 "Scan ECO: [expr { $rows * $columns }] spare groups, [llength $spares] cells, on a grid of $columns by $rows."
   set changed [concat $spares $drives]
@@ -477,6 +486,9 @@ for { set pass 0 } { $pass < 3 && [check_antennas] } { incr pass } {
 # fill and supply
 # global_connect passes over dont_touch cells, so the spares are released
 # while it runs.
+if { $round eq "stitch" } {
+  set_placement_padding -instances [lmap inst $spares { $inst getName }] -left 0 -right 0
+}
 filler_placement $::env(FILL_CELLS)
 set spares [lmap inst [$block getInsts] { expr { [string match spare_* [$inst getName]] ? $inst : [continue] } }]
 foreach inst $spares {

@@ -250,6 +250,20 @@ slice-scan-order: platform
 	$(slice) FLOW_VARIANT=scan_order do-6_report do-gds
 	LAYOUT_ROUTED=1 $(call picture,aclr_slice,6_final,scan_order,scan_order)
 
+# The top of release 1.4 is release 1.3's database with the recovered
+# slice's abstract, whose obstructions reach 0.145 um further west, streamed
+# again with its GDS (flow variant scan_order of the top).
+top_scan_order := $(build)/aclr_engine/results/ihp-sg13g2/aclr_engine/scan_order
+
+.PHONY: top-scan-order
+top-scan-order: platform
+	rm -rf $(top_scan_order)
+	mkdir -p $(top_scan_order) $(build)/aclr_engine/logs/ihp-sg13g2/aclr_engine/scan_order
+	cd $(top_functional) && cp 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef $(top_scan_order)/
+	ODB=$(top_scan_order)/6_final.odb SLICE_LEF=$(build)/aclr_slice/views_scan_order/aclr_slice.lef \
+		openroad -exit -no_init -no_splash flow/scripts/slice_abstract.tcl
+	$(top) FLOW_VARIANT=scan_order ADDITIONAL_GDS=$(slice_scan_order)/6_final.gds do-gds
+
 # The removed hold buffers stand under except in the recovery's frozen check.
 # The list is written from the first round's, and committed.
 .PHONY: scan-order-except
@@ -272,7 +286,7 @@ slice-scan-order-views: platform
 # functional ECO. The parasitics are sign-off's own extraction.
 handoff_dir := $(build)/handoff
 handoff_levels := aclr_slice:scan_order:views_scan_order:aclr_slice_scan_order \
-	aclr_engine:$(eco_name):views_$(eco_name):aclr_engine_scan_order
+	aclr_engine:scan_order:views_$(eco_name):aclr_engine_scan_order
 handoff:
 	rm -rf $(handoff_dir)
 	set -e; for entry in $(handoff_levels); do \

@@ -57,6 +57,7 @@ signoff:
 	cat build/logs/signoff_aclr_engine.log; \
 	wait $$recovery_run || status=1; \
 	cat build/logs/scan_order.log; \
+	$(MAKE) top-scan-order || status=1; \
 	signoff run signoff/aclr_engine_scan_order.toml --record -j 12 || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k own-checks STAGE=6_final $(release_1_4) || status=1; \

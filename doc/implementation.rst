@@ -1384,7 +1384,10 @@ Rounds
    * - extraction
      - sign-off's parasitics of ``scan_order1``
    * - ``scan_order``
-     - on that extraction, hold repair to 0.05 ns, the new cells legalised
+     - on that extraction, drivers within 5% of their load limit repaired
+       (``repair_design``), since the reroute of neighbours moved loads
+       (``u_bist/_126_/Y`` read 315.3 fF against 300 fF in a trial), hold
+       repair to 0.05 ns, the new cells legalised
        with every other cell locked, their nets routed again, antennas,
        fill, then ``6_final``, GDS and the views (``views_scan_order``)
 
@@ -1399,7 +1402,8 @@ The recovered slice has its own configuration,
 the rest of ``signoff/aclr_slice.toml`` (``signoff/aclr_slice.common.toml``).
 Its ``[frozen]`` table starts from release 1.3's slice (variant ``eco``) and
 keeps ports, pins, pin order, outline, clock tree and placement, with the
-removed hold buffers under ``except``. The names are written into the
+removed hold buffers under ``except``. It does not keep ``logic``, which
+takes every re-stitched ``SCD`` input as a change (4,303 in the trial). The names are written into the
 configuration by ``make scan-order-except`` from the first round's list.
 ``equiv`` and ``rtl`` compare the functional mode against the same synthesis
 and RTL as release 1.3. Its goals were set from the edit before the first
@@ -1417,8 +1421,8 @@ extraction read a tie net as open and each group got three tie cells.
      - 2,080
      - 1,820 spare cells (140 groups of 13), at most four chain-end
        buffers, fewer than 150 hold buffers of the second round (the aim),
-       and antenna diodes: the first round's reroute of about 4,400 nets took
-       70 in a trial, and 100 are allowed for both rounds
+       and about 100 for antenna diodes and load buffers: the first round's
+       reroute took 70 to 111 diodes in the trials
    * - ``cells_removed``
      - 1,085
      - the hold buffers of the released slice whose outputs reach only
@@ -1428,17 +1432,24 @@ extraction read a tie net as open and each group got three tie cells.
      - every released cell is locked in both rounds
    * - ``nets_rerouted``
      - 6,500
-     - 4,593 nets lose their wires in the first round (every ``Q`` net whose
+     - 4,873 nets lose their wires in the first round (every ``Q`` net whose
        ``SCD`` load changed, the scan port nets, the chain-end buffers' and
        the spare groups' tie nets, message FLW 980) and up to about 450 in
        the second (a hold buffer's two nets and its driver's); the detailed
        router also moves neighbours while it clears its violations (the
        plan's review routed 5,204 nets for 4,419 touched, 18% more), for
-       which a quarter more is allowed
+       which about a fifth more is allowed
 
 The top's layout is release 1.3's (the functional ECO's variant
-``bist_start_order``). ``signoff/aclr_engine_scan_order.toml`` signs it off
-with the recovered slice's views (``build/aclr_slice/views_scan_order``,
+``bist_start_order``). The recovered slice's abstract blocks 0.145 um more at
+its west edge (from x = 2.255 um, where a rerouted wire runs outside the
+core), and sign-off compares a macro's LEF with the one in the layout and
+its GDS with the one in the top's stream. So ``make top-scan-order`` copies
+release 1.3's top into the top's variant ``scan_order``, gives its
+``aclr_slice`` master the new obstructions (``slice_abstract.tcl``) and
+streams it again with the recovered slice's GDS.
+``signoff/aclr_engine_scan_order.toml`` signs that off with the recovered
+slice's views (``build/aclr_slice/views_scan_order``,
 ``make slice-scan-order-views``), GDS and sign-off report, with a
 ``[frozen]`` table that starts from the same database and keeps its ports,
 netlist, pins, pin order, outline, clock tree and placement, and goals of no

@@ -2,9 +2,11 @@ include = ["signoff/aclr_engine.limits.toml", "signoff/aclr_engine.common.toml"]
 # release 1.3's patched copy of the RTL and bench (make eco-sources)
 design = "build/eco/bist_start_order/design.json"
 
+# the variant scan_order is release 1.3's database (variant
+# bist_start_order), streamed again with the recovered slice's GDS
 [vars]
 stage = "6_final"
-variant = "bist_start_order"
+variant = "scan_order"
 # the slice that the top is signed off with, release 1.4's after its scan
 # chain recovery (make slice-scan-order-views)
 slice_views = "build/aclr_slice/views_scan_order"

@@ -12,10 +12,12 @@ synth = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/base/1_synth.v"
 odb = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/$variant/$stage.odb"
 gds = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/$variant/6_final.gds"
 
-# the start is release 1.3's slice after its closure ECO
+# the start is release 1.3's slice after its closure ECO; logic is not kept,
+# because it takes every re-stitched SCD input as a change (4,303 in the
+# trial), and equiv and rtl compare the functional mode
 [frozen]
 start = "build/aclr_slice/results/ihp-sg13g2/aclr_slice/eco/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the recovery re-stitches the scan chains, removes the hold buffers of the shift paths, adds hold buffers where the new links need them and spare cells in free sites; every other cell, the clock tree and the slice's pins stay as released"
 # written by make scan-order-except
 except = [

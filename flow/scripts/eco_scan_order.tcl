@@ -361,6 +361,10 @@ if { $round eq "stitch" } {
   set before [shift_slacks $scan_flops]
   utl::info FLW 977 [format "Scan ECO: worst shift hold %.4f ns at the fast corner on the extraction." \
     [tcl::mathfunc::min {*}[dict values $before]]]
+  # Rerouted neighbours moved loads: in a trial u_bist/_126_/Y, which the
+  # closure ECO had buffered, read 315.3 fF against 300 fF at the slow
+  # corner. Drivers within 5% of their limit are repaired first.
+  repair_design -cap_margin 5
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
   set file [open $::env(ECO_RESULTS)/shift_hold_repaired.txt w]
   dict for {name slack} [shift_slacks $scan_flops] {

@@ -30,6 +30,17 @@ Releases, each with its commit (a clone carries no tags):
 | 1.2.1 | `v1.2.1` | `91b58c7` (flow; the tag is on the records commit that follows it) | `runs/release_1_2_1.rst`, run 52 of `91b58c7`; `runs/repeatable_build.rst` |
 | 1.3 | `v1.3` | `1c003bd` (flow; the tag is on the records commit that follows it) | `runs/release_1_3.rst`, run 56 of `1c003bd`; `runs/bist_start_order_eco.rst` |
 
+Release 1.4, the recovery of the slice's scan-path hold buffers by
+re-stitching its chains along the clock tree, is in progress and not signed
+off: its trial (run 57, `runs/scan_chain_recovery.rst`) removed 1,085 of
+1,087 shift-path hold buffers and placed 1,820 spare cells, but its second
+round's load repair broke setup (-1.322 ns) and loads, so
+`signoff/aclr_slice_scan_order.toml` fails and the top was not signed off
+with the new slice. `make signoff` now runs the recovery after rebuilding
+release 1.3's layouts; until release 1.4 passes, the hand-off stays release
+1.3, rebuilt by `make slice top eco-synth top-functional` and judged by
+`signoff/aclr_slice.toml` and `signoff/aclr_engine_eco.toml`.
+
 Release 1.3 (tag `v1.3`) is the hand-off. It fixes a functional bug of
 releases 1.0 to 1.2.1 as an ECO on the released top: a memory BIST start
 taken in the same core cycle as a coefficient access, or while one is in

@@ -642,3 +642,14 @@ wires.
      - 0
      - as run 52, top 3 cells more
      - ``release_1_3.rst``
+   * - 57
+     - aclr_slice
+     - scan chain recovery trial on run 56's slice, 8 threads; the second
+       round's ``repair_design`` broke setup and loads, sign-off failed
+     - -1.322 (sign-off)
+     -
+     - +0.049 before repair (shift, fast)
+     - 0
+     - 0
+     - 52,733 cells, 1,088,757 um2 (51.33%)
+     - ``scan_chain_recovery.rst``

@@ -259,9 +259,9 @@ top_scan_order := $(build)/aclr_engine/results/ihp-sg13g2/aclr_engine/scan_order
 top-scan-order: platform
 	rm -rf $(top_scan_order)
 	mkdir -p $(top_scan_order) $(build)/aclr_engine/logs/ihp-sg13g2/aclr_engine/scan_order
-	cd $(top_functional) && cp 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef $(top_scan_order)/
-	ODB=$(top_scan_order)/6_final.odb SLICE_LEF=$(build)/aclr_slice/views_scan_order/aclr_slice.lef \
-		openroad -exit -no_init -no_splash flow/scripts/slice_abstract.tcl
+	cd $(top_functional) && cp 6_final.def 6_final.v 6_final.sdc 6_final.spef $(top_scan_order)/
+	$(top) FLOW_VARIANT=scan_order SLICE_VIEWS=$(build)/aclr_slice/views_scan_order run \
+		RELEASED_ODB=$(top_functional)/6_final.odb RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl RUN_LOG_NAME_STEM=6_slice_abstract
 	$(top) FLOW_VARIANT=scan_order ADDITIONAL_GDS=$(slice_scan_order)/6_final.gds do-gds
 
 # The removed hold buffers stand under except in the recovery's frozen check.

@@ -1384,9 +1384,11 @@ Rounds
    * - extraction
      - sign-off's parasitics of ``scan_order1``
    * - ``scan_order``
-     - on that extraction, drivers within 5% of their load limit repaired
-       (``repair_design``), since the reroute of neighbours moved loads
-       (``u_bist/_126_/Y`` read 315.3 fF against 300 fF in a trial), hold
+     - on that extraction, every driver within 5% of its load limit takes
+       the next drive strength of its function, or one ``sg13g2_buf_4``
+       beside it where there is none, as in the closure ECO, since the
+       reroute of neighbours moved loads (``u_bist/_126_/Y`` read 315.3 fF
+       against 300 fF in a trial); then hold
        repair to 0.05 ns, the new cells legalised
        with every other cell locked, their nets routed again, antennas,
        fill, then ``6_final``, GDS and the views (``views_scan_order``)
@@ -1431,14 +1433,21 @@ extraction read a tie net as open and each group got three tie cells.
      - 0
      - every released cell is locked in both rounds
    * - ``nets_rerouted``
-     - 6,500
+     - 7,500
      - 4,873 nets lose their wires in the first round (every ``Q`` net whose
        ``SCD`` load changed, the scan port nets, the chain-end buffers' and
        the spare groups' tie nets, message FLW 980) and up to about 450 in
        the second (a hold buffer's two nets and its driver's); the detailed
        router also moves neighbours while it clears its violations (the
        plan's review routed 5,204 nets for 4,419 touched, 18% more), for
-       which about a fifth more is allowed
+       which about a fifth more is allowed; and the check counts each of
+       the 1,085 nets that go with the removed hold buffers
+
+The first bound on ``nets_rerouted`` was 6,500 and left out the nets of the
+removed buffers. Run 58 read 6,968. A comparison of the released and the
+recovered database, net by net, found 5,784 nets that are new or whose pins
+or wire length changed, and the 1,085 nets that are gone, which together
+account for 6,869 of them. The bound was raised to 7,500 for that cause.
 
 The top's layout is release 1.3's (the functional ECO's variant
 ``bist_start_order``). The recovered slice's abstract blocks 0.145 um more at

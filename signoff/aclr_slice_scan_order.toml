@@ -1123,6 +1123,9 @@ max = 1085
 figure = "cells_moved"
 max = 0
 
+# Raised from 6,500 after run 58 read 6,968: the check also counts the 1,085
+# nets that went with the removed hold buffers, which the first bound left
+# out (implementation manual, Scan chain recovery).
 [[goal]]
 figure = "nets_rerouted"
-max = 6500
+max = 7500

@@ -361,10 +361,42 @@ if { $round eq "stitch" } {
   set before [shift_slacks $scan_flops]
   utl::info FLW 977 [format "Scan ECO: worst shift hold %.4f ns at the fast corner on the extraction." \
     [tcl::mathfunc::min {*}[dict values $before]]]
-  # Rerouted neighbours moved loads: in a trial u_bist/_126_/Y, which the
+  # drivers near their load limit
+  # Rerouted neighbours move loads: in a trial u_bist/_126_/Y, which the
   # closure ECO had buffered, read 315.3 fF against 300 fF at the slow
-  # corner. Drivers within 5% of their limit are repaired first.
-  repair_design -cap_margin 5
+  # corner. As in the closure ECO, a driver within 5% of its limit takes the
+  # next drive strength of its function, or an sg13g2_buf_4 beside it where
+  # there is none. repair_design is not used: it also split 32 nets over the
+  # fanout limit into buffer trees, which cost a trial 1.32 ns of setup.
+  with_output_to_variable report { report_check_types -max_capacitance -max_count 2000 -digits 5 }
+  set loaded 0
+  foreach {line pin limit cap} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((?:VIOLATED|MET)\)} $report] {
+    if { [string first / $pin] < 0 || $cap < 0.95 * $limit } {
+      continue
+    }
+    set sta_pin [get_pins [string map {[ \\[ ] \\]} $pin]]
+    if { [sta::is_clock $sta_pin] } {
+      continue
+    }
+    set driver [sta::sta_to_db_pin $sta_pin]
+    set inst [$driver getInst]
+    set sizes {}
+    if { [regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> function strength] } {
+      set sizes [lsort -integer [lmap cell [get_lib_cells ${function}_*] {
+        expr { [regexp {_(\d+)$} [get_name $cell] -> size] && $size > $strength ? $size : [continue] }
+      }]]
+    }
+    if { [llength $sizes] > 0 } {
+      replace_cell [$inst getName] ${function}_[lindex $sizes 0]
+      utl::info FLW 985 [format "Scan ECO: %s at %.1f fF of %.0f fF, %s becomes %s." $pin [expr { 1000 * $cap }] [expr { 1000 * $limit }] [$inst getName] ${function}_[lindex $sizes 0]]
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$driver getNet] getName]] \
+        -location [list [expr { [[$inst getBBox] xMin] / double($dbu) }] [expr { [[$inst getBBox] yMin] / double($dbu) }]] \
+        -buffer_name scan_order_load_$loaded -net_name scan_order_load_${loaded}_net
+      utl::info FLW 986 [format "Scan ECO: %s at %.1f fF of %.0f fF gets a buffer." $pin [expr { 1000 * $cap }] [expr { 1000 * $limit }]]
+    }
+    incr loaded
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
   set file [open $::env(ECO_RESULTS)/shift_hold_repaired.txt w]
   dict for {name slack} [shift_slacks $scan_flops] {

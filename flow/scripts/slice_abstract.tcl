@@ -1,33 +1,19 @@
-read_db $::env(ODB)
+# The top's database is read again from its DEF with the recovered slice's
+# LEF. A master's obstructions cannot be replaced in place: dbBox_destroy
+# leaves them, and the master then held both the old and the new set.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/6_final.def
+
+# read_def takes the core from the rows, which cover only the top's strip
+set released [odb::dbDatabase_create]
+odb::read_db $released $::env(RELEASED_ODB)
+[ord::get_db_block] setCoreArea [[[$released getChip] getBlock] getCoreArea]
+
 set master [[ord::get_db] findMaster aclr_slice]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-
-# obstructions from the slice's LEF
-set handle [open $::env(SLICE_LEF)]
-set text [read $handle]
-close $handle
-set obstructions [string range $text [string first "  OBS" $text] end]
-set boxes {}
-set layer ""
-foreach line [split $obstructions "\n"] {
-  if { [regexp {^\s*LAYER\s+(\S+)} $line -> name] } {
-    set layer [[[ord::get_db] getTech] findLayer $name]
-  } elseif { [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2] } {
-    lappend boxes [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $dbu) } }]]
-  } elseif { [regexp {^\s*END\s*$} $line] } {
-    break
-  }
-}
-if { [llength $boxes] == 0 } {
-  utl::error FLW 983 "No obstruction read from $::env(SLICE_LEF)."
-}
-
-# The master keeps its pins; only its obstructions follow the new LEF.
-foreach box [$master getObstructions] {
-  odb::dbBox_destroy $box
-}
-foreach box $boxes {
-  odb::dbBox_create $master {*}$box
-}
-utl::info FLW 984 "[llength $boxes] obstructions of aclr_slice taken from $::env(SLICE_LEF)."
-write_db $::env(ODB)
+set boxes [lmap box [$master getObstructions] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+utl::info FLW 984 "aclr_slice obstructions from [lindex $::env(ADDITIONAL_LEFS) end]: $boxes"
+write_db $::env(RESULTS_DIR)/6_final.odb

@@ -653,3 +653,16 @@ wires.
      - 0
      - 52,733 cells, 1,088,757 um2 (51.33%)
      - ``scan_chain_recovery.rst``
+   * - 58
+     - both
+     - scan chain recovery, second round again with the closure ECO's load
+       step, 8 threads; slice and top with it pass every check but
+       ``record`` (and ``levels`` at the top), after the ``nets_rerouted``
+       bound counted the removed buffers' nets; own checks passed
+     - slice +0.297, top +0.102 (sign-off)
+     -
+     - slice +0.054, top +0.085 (sign-off)
+     - 0
+     - 0
+     - slice 52,674 cells, 774,540 um2 (51.31%)
+     - ``scan_chain_recovery.rst``

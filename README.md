@@ -31,14 +31,17 @@ Releases, each with its commit (a clone carries no tags):
 | 1.3 | `v1.3` | `1c003bd` (flow; the tag is on the records commit that follows it) | `runs/release_1_3.rst`, run 56 of `1c003bd`; `runs/bist_start_order_eco.rst` |
 
 Release 1.4, the recovery of the slice's scan-path hold buffers by
-re-stitching its chains along the clock tree, is in progress and not signed
-off: its trial (run 57, `runs/scan_chain_recovery.rst`) removed 1,085 of
-1,087 shift-path hold buffers and placed 1,820 spare cells, but its second
-round's load repair broke setup (-1.322 ns) and loads, so
-`signoff/aclr_slice_scan_order.toml` fails and the top was not signed off
-with the new slice. `make signoff` now runs the recovery after rebuilding
-release 1.3's layouts; until release 1.4 passes, the hand-off stays release
-1.3, rebuilt by `make slice top eco-synth top-functional` and judged by
+re-stitching its chains along the clock tree, is in progress and not yet
+signed off. Its trials are in `runs/scan_chain_recovery.rst`: run 58 (flow
+commit `351997a`) removed 1,085 of 1,087 shift-path hold buffers, placed
+1,820 spare cells, and its slice and the top with it passed every sign-off
+check except `record`, which the first `--record` run of a clean `make
+signoff` writes (and, at the top, `levels`, which reads the slice's
+verdict); the project's own checks passed on its layouts. The clean `make
+signoff` of `351997a`, which rebuilds release 1.3's layouts and then runs
+the recovery, is the release run and has not finished as of this commit.
+Until release 1.4 passes, the hand-off stays release 1.3, rebuilt by `make
+slice top eco-synth top-functional` and judged by
 `signoff/aclr_slice.toml` and `signoff/aclr_engine_eco.toml`.
 
 Release 1.3 (tag `v1.3`) is the hand-off. It fixes a functional bug of

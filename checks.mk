@@ -90,7 +90,10 @@ drop-maps:
 # each level's clock, hold and cell figures, read from a run's build after
 # power-workloads, for the before-and-after table in runs/ (power_table.py
 # render BEFORE AFTER OUT).
+# Release 1.4's layouts by default; release 1.3's are
+# POWER_SOURCES="aclr_slice=aclr_slice:eco aclr_engine=aclr_engine_eco:bist_start_order".
+POWER_SOURCES ?= aclr_slice=aclr_slice_scan_order:scan_order aclr_engine=aclr_engine_scan_order:scan_order
 .PHONY: power-table
 power-table:
 	@test -n "$(RUN)" || { echo "FAIL power-table: give RUN, the run's number"; exit 1; }
-	python3 scripts/power_table.py extract build "run $(RUN)" runs/power_run$(RUN).json
+	python3 scripts/power_table.py extract build "run $(RUN)" runs/power_run$(RUN).json $(POWER_SOURCES)

@@ -17,6 +17,8 @@ WORKLOADS = [("full", "", "workload", "Full load"), ("idle", "_idle", "idle", "I
 GROUPS = ["clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw"]
 KINDS = ["buffer", "delay", "gate", "load", "register", "macro_pin", "other", "port_out"]
 THREADS = "2"
+# sign-off run and flow variant of each level, LEVEL=RUN:VARIANT on the command line
+SOURCES = {"aclr_slice": ("aclr_slice", "eco"), "aclr_engine": ("aclr_engine", "eco")}
 
 
 class TableError(Exception):
@@ -62,13 +64,13 @@ def sha256(path):
 
 
 def layout_path(build, level):
-    return os.path.join(build, level, "results/ihp-sg13g2", level, "eco/6_final.odb")
+    return os.path.join(build, level, "results/ihp-sg13g2", level, SOURCES[level][1], "6_final.odb")
 
 
 # power from sign-off's reports
 
 def power_report(build, level, suffix, test):
-    path = os.path.join(build, "signoff", level + suffix, "report.json")
+    path = os.path.join(build, "signoff", SOURCES[level][0] + suffix, "report.json")
     report = load_json(path)
     check = field(report, ["checks", "power"], path)
     if field(check, ["status"], path) != "pass":
@@ -89,7 +91,7 @@ def power_report(build, level, suffix, test):
                          % (path, parts, figures["power_mw"]))
 
     layouts = {name: value for name, value in field(report, ["inputs"], path).items()
-               if name.endswith("/eco/6_final.odb") and "/%s/" % level in name}
+               if name.endswith("/%s/6_final.odb" % SOURCES[level][1]) and "/%s/" % level in name}
     if len(layouts) != 1:
         raise TableError("%s: no single layout of %s among its inputs" % (path, level))
     return figures, run.group(3), list(layouts.values())[0]
@@ -196,7 +198,8 @@ def extract(build, run_name, target):
         if not os.path.isfile(odb):
             raise TableError("missing file %s" % odb)
         layouts[level] = sha256(odb)
-    data = {"generator": "scripts/power_table.py extract", "run": run_name, "power": power(build, layouts), "layouts": layouts, "levels": {}}
+    data = {"generator": "scripts/power_table.py extract", "run": run_name, "power": power(build, layouts), "layouts": layouts,
+            "sources": {level: list(SOURCES[level]) for level in LEVELS}, "levels": {}}
     with tempfile.TemporaryDirectory(prefix="power_table.") as work:
         for level in LEVELS:
             data["levels"][level] = layout(build, level, work)
@@ -303,7 +306,7 @@ def render(before_path, after_path, target):
                         power_rows(before, after))
 
     lines += [
-        "The cell figures are read from each level's layout after the closure ECO. The clock network is",
+        "The cell figures are read from each level's released layout. The clock network is",
         "walked from each clock port through buffers, inverters, delay cells and clock gates to the",
         "register clock pins and, in the top, the slices' clock pins. Its area counts the cells that",
         "drive clock nets. Load cells, whose outputs drive nothing, are given apart. Hold buffers are",
@@ -334,12 +337,19 @@ def render(before_path, after_path, target):
 
 
 def main(arguments):
-    if len(arguments) == 4 and arguments[0] == "extract":
-        extract(*arguments[1:])
+    if len(arguments) >= 4 and arguments[0] == "extract":
+        for source in arguments[4:]:
+            match = re.fullmatch(r"(\w+)=(\w+):(\w+)", source)
+            if match is None or match.group(1) not in LEVELS:
+                print("power_table.py: %s is not LEVEL=RUN:VARIANT for a level of %s" % (source, ", ".join(LEVELS)),
+                      file=sys.stderr)
+                return 2
+            SOURCES[match.group(1)] = (match.group(2), match.group(3))
+        extract(*arguments[1:4])
     elif len(arguments) == 4 and arguments[0] == "render":
         render(*arguments[1:])
     else:
-        print("usage: power_table.py extract BUILD_DIR RUN_NAME OUT.json\n"
+        print("usage: power_table.py extract BUILD_DIR RUN_NAME OUT.json [LEVEL=RUN:VARIANT ...]\n"
               "       power_table.py render BEFORE.json AFTER.json OUT.rst", file=sys.stderr)
         return 2
     return 0

@@ -29,6 +29,21 @@ aclr_engine_eco,setup_slack_ns,0.102314
 aclr_engine_eco,synth_cells,3499
 aclr_engine_eco,timed_endpoints,10170
 aclr_engine_eco,wire_length_um,2.18793e+06
+aclr_engine_scan_order,bench_filtered_samples_per_kcycle,500
+aclr_engine_scan_order,cell_area_um2,150922
+aclr_engine_scan_order,core_area_um2,9.69002e+06
+aclr_engine_scan_order,die_area_um2,9.84096e+06
+aclr_engine_scan_order,excepted_endpoints,1932
+aclr_engine_scan_order,exceptions,44
+aclr_engine_scan_order,hold_slack_ns,0.084705
+aclr_engine_scan_order,max_delays_ns,67.14
+aclr_engine_scan_order,multicycles,3
+aclr_engine_scan_order,period_ns,7.14
+aclr_engine_scan_order,power_mw,208.183
+aclr_engine_scan_order,setup_slack_ns,0.102313
+aclr_engine_scan_order,synth_cells,3499
+aclr_engine_scan_order,timed_endpoints,10170
+aclr_engine_scan_order,wire_length_um,2.18793e+06
 aclr_slice,bench_filtered_samples_per_kcycle,500
 aclr_slice,cell_area_um2,776563
 aclr_slice,core_area_um2,2.12129e+06
@@ -42,3 +57,16 @@ aclr_slice,setup_slack_ns,0.374829
 aclr_slice,synth_cells,40274
 aclr_slice,timed_endpoints,33237
 aclr_slice,wire_length_um,1.90632e+06
+aclr_slice_scan_order,bench_filtered_samples_per_kcycle,500
+aclr_slice_scan_order,cell_area_um2,774540
+aclr_slice_scan_order,core_area_um2,2.12129e+06
+aclr_slice_scan_order,die_area_um2,2.13888e+06
+aclr_slice_scan_order,excepted_endpoints,0
+aclr_slice_scan_order,exceptions,6
+aclr_slice_scan_order,hold_slack_ns,0.054369
+aclr_slice_scan_order,period_ns,7.14
+aclr_slice_scan_order,power_mw,50.2053
+aclr_slice_scan_order,setup_slack_ns,0.29727
+aclr_slice_scan_order,synth_cells,40274
+aclr_slice_scan_order,timed_endpoints,33237
+aclr_slice_scan_order,wire_length_um,1.95967e+06

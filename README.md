@@ -179,6 +179,7 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 | `make top-synth` to `top-final`, `top-eco`, `top-views` | one stage of the top, in the same order |
 | `make eco-sources`, `eco-synth` | the copy of `rtl` and `tb` with the patches of `eco/bist_start_order` under `build/eco/bist_start_order`, and its synthesis for equivalence |
 | `make top-functional`, `top-functional-views` | the functional ECO on the frozen top's routed layout (flow variant `eco`), written as the flow variant `bist_start_order`, and that top's views |
+| `make slice-scan-order`, `slice-scan-order-views`, `top-scan-order` | release 1.4's scan chain recovery on the slice's closure ECO layout in two rounds (flow variants `scan_order1` and `scan_order`) and its views, then release 1.3's top database read again with the recovered slice's LEF and streamed with its GDS (top variant `scan_order`) |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics and the constraints of each mode for the slice and the ECO's top, in `build/handoff/` |
 | `make signoff` | both levels from a clean checkout to GDS and views, then the functional ECO, the whole sign-off of the slice and the ECO's top with `--record` and of the frozen top without it (so that its record holds the rebuild to release 1.2.1's figures), the hand-off views, then the project's own scripts on the slice and the ECO's top and their planted faults; took about five hours for release 1.0, 3 h 31 min for run 41, 2 h 12 min for run 42, 2 h 32 min for run 49, 2 h 25 min for run 52 and 2 h 41 min for run 56 (with the ECO and a third sign-off) on 15-core machines |
 | `make scan-sim`, `four-state`, `flat-timing`, `level-figures`, `power-ratios`, `gated-flops` | the project's own sign-off scripts, each with a `fault-` target that plants a fault it must catch |
@@ -190,7 +191,11 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 
 `make slice top` rebuilds release 1.2.1's layouts, the frozen design, whose
 RTL, bench and build scripts are unchanged; `make eco-synth top-functional
-top-functional-views` then makes the ECO's top from them. `make` runs the
+top-functional-views` then makes the ECO's top from them, which with the
+slice is release 1.3. `make slice-scan-order slice-scan-order-views
+top-scan-order` then makes release 1.4's slice and top from those, and
+`signoff/aclr_slice_scan_order.toml` and
+`signoff/aclr_engine_scan_order.toml` judge them. `make` runs the
 flow at 8 threads, as the recorded runs did. At 8 threads a
 build of either level repeats exactly (runs 51 to 53), and other thread
 counts were not tried. `build/` holds every result, is not committed, and

@@ -1454,9 +1454,14 @@ The top's layout is release 1.3's (the functional ECO's variant
 its west edge (from x = 2.255 um, where a rerouted wire runs outside the
 core), and sign-off compares a macro's LEF with the one in the layout and
 its GDS with the one in the top's stream. So ``make top-scan-order`` copies
-release 1.3's top into the top's variant ``scan_order``, gives its
-``aclr_slice`` master the new obstructions (``slice_abstract.tcl``) and
-streams it again with the recovered slice's GDS.
+release 1.3's top into the top's variant ``scan_order``, reads it again
+from its DEF with the recovered slice's LEF, taking the core area from the
+released database (``slice_abstract.tcl``), and streams it again with the
+recovered slice's GDS. The database is not edited in place, because
+``dbBox_destroy`` leaves a master's obstructions and the master then held
+both sets. Note that the database read from DEF has no Liberty behind its
+masters, so a script that asks a master whether it is sequential must read
+Liberty first.
 ``signoff/aclr_engine_scan_order.toml`` signs that off with the recovered
 slice's views (``build/aclr_slice/views_scan_order``,
 ``make slice-scan-order-views``), GDS and sign-off report, with a

@@ -666,3 +666,16 @@ wires.
      - 0
      - slice 52,674 cells, 774,540 um2 (51.31%)
      - ``scan_chain_recovery.rst``
+   * - 59
+     - both
+     - release 1.4: ``make signoff`` of ``351997a`` at 8 threads, 3 h 16
+       min, exit 0; SIGNOFF PASS for all five configurations, every own
+       check and planted fault; ``--release`` passed the ``scan_order``
+       slice and its top
+     - slice +0.297, top +0.102 (sign-off)
+     -
+     - slice +0.054, top +0.085 (sign-off)
+     - 0
+     - 0
+     - slice 52,674 cells, 774,540 um2 (51.31%), 3 shift-path hold buffers
+     - ``release_1_4.rst``

@@ -29,22 +29,32 @@ Releases, each with its commit (a clone carries no tags):
 | 1.2 | `v1.2` | `a381e2b` (flow; the tag is on the records commit that follows it) | `runs/release_1_2.rst`, run 49 of `a381e2b` |
 | 1.2.1 | `v1.2.1` | `91b58c7` (flow; the tag is on the records commit that follows it) | `runs/release_1_2_1.rst`, run 52 of `91b58c7`; `runs/repeatable_build.rst` |
 | 1.3 | `v1.3` | `1c003bd` (flow; the tag is on the records commit that follows it) | `runs/release_1_3.rst`, run 56 of `1c003bd`; `runs/bist_start_order_eco.rst` |
+| 1.4 | `v1.4` | `351997a` (flow; the tag is on the records commit that follows it) | `runs/release_1_4.rst`, run 59 of `351997a`; `runs/scan_chain_recovery.rst` |
 
-Release 1.4, the recovery of the slice's scan-path hold buffers by
-re-stitching its chains along the clock tree, is in progress and not yet
-signed off. Its trials are in `runs/scan_chain_recovery.rst`: run 58 (flow
-commit `351997a`) removed 1,085 of 1,087 shift-path hold buffers, placed
-1,820 spare cells, and its slice and the top with it passed every sign-off
-check except `record`, which the first `--record` run of a clean `make
-signoff` writes (and, at the top, `levels`, which reads the slice's
-verdict); the project's own checks passed on its layouts. The clean `make
-signoff` of `351997a`, which rebuilds release 1.3's layouts and then runs
-the recovery, is the release run and has not finished as of this commit.
-Until release 1.4 passes, the hand-off stays release 1.3, rebuilt by `make
-slice top eco-synth top-functional` and judged by
-`signoff/aclr_slice.toml` and `signoff/aclr_engine_eco.toml`.
+Release 1.4 (tag `v1.4`) is the hand-off: the slice `aclr_slice` in its
+flow variant `scan_order` and release 1.3's top signed off with it. The
+slice's scan chains were re-stitched along its clock tree as an ECO on
+release 1.3's routed slice, which took out 1,085 of its 1,087 shift-path
+hold buffers (3 remain, against the project's limit of 150) and put 1,820
+spare cells in 140 groups into the freed sites, every function within
+146.6 um of every point of the core (implementation manual, Scan chain
+recovery). The top's database, netlist, placement and clock tree are
+release 1.3's, with zero changes in its frozen check. Run 59, a `make
+signoff` of `351997a` from a clean clone with `build/` a link, exited 0 in
+3 h 16 min: it rebuilt release 1.3's layouts to their recorded figures,
+ran the recovery, and gave SIGNOFF PASS for all five configurations (the
+recovered slice 29 checks, its top 30), with every own check passing on
+release 1.4's layouts and every planted fault caught. `signoff run
+--release` then passed the recovered slice (31 checks) and its top (32),
+acceptance passed 14 of 14, and the power and drop of every workload
+passed (`runs/release_1_4.rst`). The hand-off gains each level's scan
+chain order (`aclr_slice_scan_order.csv`, `aclr_engine_scan_order.csv`).
+One record is missing: `make power-table RUN=59` stopped on the top's
+database, whose masters carry no sequential flag after it was read from
+DEF, so the record gives the power from sign-off's reports without the
+table's cell figures of the top.
 
-Release 1.3 (tag `v1.3`) is the hand-off. It fixes a functional bug of
+Release 1.3 (tag `v1.3`) fixes a functional bug of
 releases 1.0 to 1.2.1 as an ECO on the released top: a memory BIST start
 taken in the same core cycle as a coefficient access, or while one is in
 progress, now waits until the slice has answered, so the access returns its
@@ -108,34 +118,34 @@ that layout. Release 1.1 (run 42) and release 1.0 are kept as history; run
 48, the first clean run of the trees, failed the top on one pin 0.2 fF over
 its load limit, which the ECO's load margin in `a381e2b` closed.
 
-The table gives run 56's figures for the slice and the ECO's top (the
-frozen top's equal run 52's); figures not read again in run 56 name their
-source.
+The table gives run 59's figures for release 1.4, the recovered slice and
+the top with it; figures not read again in run 59 name their source.
 
-| Target | Required | Run 56 | Source |
+| Target | Required | Run 59 | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice +0.375 ns; top +0.102 ns (frozen +0.099 ns) | sign-off |
-| Hold, every corner | slack >= 0 | slice +0.057 ns; top +0.086 ns (frozen +0.084 ns) | sign-off |
-| Port skew at the clock port | slice 0.5 ns, top 0.5 ns (`clk`) | slice 0.051 ns; top 0.060 ns (slow) | sign-off |
+| Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice +0.297 ns; top +0.102 ns | sign-off |
+| Hold, every corner | slack >= 0 | slice +0.054 ns; top +0.085 ns | sign-off |
+| Port skew at the clock port | slice 0.5 ns, top 0.5 ns (`clk`) | slice 0.051 ns; top 0.060 ns (slow; run 56, the top unchanged) | sign-off |
 | Clock-pin slew | <= 150 ps | slice 74 ps; top 56 ps | sign-off |
-| Clock skew at the registers | <= 0.2 ns | slice 0.186 ns over 4,883 flops; top `clk` 0.130 ns, `reg_clk` 0.071 ns, `jtag_tck` 0.113 ns | own level figures |
-| Slice clock offsets (flat) | <= 0.2 ns | +0.046, +0.066, +0.077, +0.065 ns | own flat timing |
-| Flat timing, both netlists | slack >= 0 | setup +0.102 ns (slow), hold +0.057 ns (fast) | own flat timing |
-| Slice outline | 1.5:1 at 53% | 1,188.96 x 1,784.16 um core (1.501); 51.4% routed (the project's check allows 51 to 55%) | own level figures |
+| Clock skew at the registers | <= 0.2 ns | slice 0.190 ns over 4,883 flops; top `clk` 0.130 ns, `reg_clk` 0.071 ns, `jtag_tck` 0.113 ns | own level figures |
+| Slice clock offsets (flat) | <= 0.2 ns | +0.053, +0.073, +0.083, +0.071 ns | own flat timing |
+| Flat timing, both netlists | slack >= 0 | setup +0.102 ns (slow), hold +0.054 ns (fast) | own flat timing |
+| Slice outline | 1.5:1 at 53% | 1,188.96 x 1,784.16 um core (1.501); 51.3% routed (the project's check allows 51 to 55%) | own level figures |
 | Channels between slices | <= 30 um | 29.76 um | `flow/aclr_engine/config.mk` |
 | Filtered samples per kcycle (full load) | >= 499 | 500 | sign-off bench, run `workload` |
 | Flops behind clock gates | >= 92% | 94.14% (19,325 of 20,529) on the routed netlists | own check |
-| Scan | every flop on a chain | 20,529 of 20,529 flops on complete chains, each chain's shift delay equal to its flops | own scan simulation |
+| Scan | every flop on a chain | 20,529 of 20,529 flops on complete chains, each chain's shift delay equal to its flops and every flop's bit at its position in the hand-off's chain order | own scan simulation |
+| Hold buffers on the slice's shift paths | fewer than 150 (the project's aim) | 3 (release 1.3: 1,087) | own `hold_buffers.tcl` |
 | No SRAM enabled without an access | none | no enable at any of the 48 macro ports in the bench's checked windows (idle, register accesses, after a core reset, between memory BIST runs), on RTL and both levels' netlists | sign-off bench and gatesim |
 | Idle power / full load | <= 15% | 2.3% (5.22 of 226.40 mW of standard cells) | own check |
 | Partial load / full load | <= 40% | 26.8% (60.62 mW) | own check |
-| Full-load power, standard cells, and the clock network's share | none set | 196.17 mW of standard cells (SRAMs left out), clock network 54.40 mW (27.7%), against 245.76 and 103.20 mW (42.0%) in release 1.1 (run 52; the ECO's top reads 209.079 mW in all against the frozen top's 209.077) | sign-off's power per level, `runs/power_recovery.rst` |
-| Static IR drop per level at full load | <= 0.8% each (1.6% together) | slice 0.103% (VDD), 0.091% (VSS) at 50.4 mW; top 0.388% (VDD), 0.378% (VSS) at 209.1 mW with the four slices | sign-off; maps in `runs/` |
+| Full-load power, standard cells, and the clock network's share | none set | 195.28 mW of standard cells (SRAMs left out), clock network 54.52 mW (27.9%), against 196.17 and 54.40 mW in release 1.3 and 245.76 and 103.20 mW (42.0%) in release 1.1 | sign-off's power per level, `runs/release_1_4.rst`, `runs/power_recovery.rst` |
+| Static IR drop per level at full load | <= 0.8% each (1.6% together) | slice 0.103% (VDD), 0.091% (VSS) at 50.2 mW; top 0.387% (VDD), 0.376% (VSS) at 208.2 mW with the four slices | sign-off; maps in `runs/` |
 | DRC and LVS | clean | clean at both levels (kit decks) | sign-off |
 | Slice size | 17,500 cells (estimate) | 38,666 logic cells without buffers and ties (not read again since run 52); planned size corrected | `runs/synthesis.rst` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 26 / 17; top 29 / 20 | sign-off |
 | Coverage (lines / branches) | 90% / 90% | slice 98.3% / 96.7%; top 98.6% / 97.4% | sign-off |
-| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on run 52's routed netlists (run 56: see `runs/release_1_3.rst`) | `make acceptance` |
+| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on run 59's routed netlists | `make acceptance` |
 
 The RTL is frozen at commit `d132869`; the specification (RTL freeze) lists
 the two assertion changes since, with their reasons.
@@ -143,11 +153,13 @@ the two assertion changes since, with their reasons.
 Since release 1.1 the trees took the slice's clock network from 78,404 to
 45,413 um2 and its hold buffers from 2,279 to 1,775, and the top's clock
 network from 43,045 to 17,973 um2 (`runs/power_recovery.rst`); the top's
-hold buffers rose from 681 to 777. In the trials of runs 46 and 47 about 1,200 of the slice's hold buffers
-sat on scan shift paths (`runs/slice_tree_trials.rst`); they were not
-reduced.
+hold buffers rose from 681 to 777. Of the slice's hold buffers, 1,087 sat on scan shift paths in release 1.3;
+release 1.4 removed all but 3 (`runs/release_1_4.rst`).
 
-Open: the top's mutant 4 survives, on release 1.3's patched bench too; with
+Open: `make power-table` cannot read release 1.4's top database, which
+`flow/scripts/slice_abstract.tcl` reads from DEF without Liberty, so that
+its masters carry no sequential flag (`runs/release_1_4.rst`, Power); the
+spare cells have had no metal-only change tried on them. The top's mutant 4 survives, on release 1.3's patched bench too; with
 the new rule the design returns the same word as the mutant, and only the
 cycle in which a stopped slice answers differs (`runs/top_mutant4.rst`). A
 `CTX_ENABLE` or `CONTROL` write taken in the same core cycle as a memory
@@ -180,8 +192,8 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 | `make eco-sources`, `eco-synth` | the copy of `rtl` and `tb` with the patches of `eco/bist_start_order` under `build/eco/bist_start_order`, and its synthesis for equivalence |
 | `make top-functional`, `top-functional-views` | the functional ECO on the frozen top's routed layout (flow variant `eco`), written as the flow variant `bist_start_order`, and that top's views |
 | `make slice-scan-order`, `slice-scan-order-views`, `top-scan-order` | release 1.4's scan chain recovery on the slice's closure ECO layout in two rounds (flow variants `scan_order1` and `scan_order`) and its views, then release 1.3's top database read again with the recovered slice's LEF and streamed with its GDS (top variant `scan_order`) |
-| `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics and the constraints of each mode for the slice and the ECO's top, in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout to GDS and views, then the functional ECO, the whole sign-off of the slice and the ECO's top with `--record` and of the frozen top without it (so that its record holds the rebuild to release 1.2.1's figures), the hand-off views, then the project's own scripts on the slice and the ECO's top and their planted faults; took about five hours for release 1.0, 3 h 31 min for run 41, 2 h 12 min for run 42, 2 h 32 min for run 49, 2 h 25 min for run 52 and 2 h 41 min for run 56 (with the ECO and a third sign-off) on 15-core machines |
+| `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics, the constraints of each mode and the scan chain order for release 1.4's slice and top, in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout to GDS and views, then the functional ECO, the whole sign-off of the slice and the ECO's top with `--record` and of the frozen top without it (so that its record holds the rebuild to release 1.2.1's figures), then the scan chain recovery and the sign-off of the recovered slice and its top with `--record`, the hand-off views, then the project's own scripts on release 1.4's layouts and their planted faults; took about five hours for release 1.0, 3 h 31 min for run 41, 2 h 12 min for run 42, 2 h 32 min for run 49, 2 h 25 min for run 52 and 2 h 41 min for run 56 (with the ECO and a third sign-off) and 3 h 16 min for run 59 (with the recovery) on 15-core machines |
 | `make scan-sim`, `four-state`, `flat-timing`, `level-figures`, `power-ratios`, `gated-flops` | the project's own sign-off scripts, each with a `fault-` target that plants a fault it must catch |
 | `make acceptance` | MBIST and TAP acceptance simulation of the routed netlists, with one planted macro fault |
 | `make power-workloads`, `make drop-maps` | sign-off's power and drop for the idle and partial-load runs at both levels, and the drop map of each rail |

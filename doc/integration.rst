@@ -280,7 +280,7 @@ A measurement is set up and run in this order:
    ``COEF_SET``.
 2. Write ``GATE_DELAY``, ``BIN_LENGTH``, ``BIN_COUNT`` and ``SWEEP_COUNT``.
 3. Write ``CTX_ENABLE`` and then ``START``.
-4. Apply triggers. A newly started context needs 256 cycles after its first
+4. Apply triggers. A newly started context needs 389 cycles after its first
    sample before its gate can open (``CTX_SETTLED``), and bins before that
    point of the first sweep read as zero.
 5. Read the bin words from ``m_axis`` and wait for ``DONE``.
@@ -324,9 +324,11 @@ In normal operation and in bist both pins are held at 0.
 Memory BIST and TAP
 -------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
-``0b0101``. It has no boundary-scan register, so in the chip's JTAG chain it
-is a device with ``IDCODE``, ``BYPASS`` and one private instruction.
+The TAP controller, the 4-bit instruction register, which captures
+``0b0101``, and the ``IDCODE`` and ``BYPASS`` instructions follow IEEE 1149.1.
+The TAP has no boundary-scan register and no ``SAMPLE/PRELOAD`` or ``EXTEST``
+instruction, so in the chip's JTAG chain it is a device with ``IDCODE``,
+``BYPASS`` and one private instruction.
 ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is driven to 0
 outside Shift-IR and Shift-DR, never left floating.
 
@@ -359,8 +361,9 @@ local contexts 0 and 1 (``RM_IHPSG13_2P_256x32_c2_bm_bist``) and 3 the trace
 3. Shift 34 bits with bit 0 set through the data register. The start is taken
    at Update-DR.
 4. Shift the data register again with bit 0 clear until ``BUSY`` has been seen
-   set and then clear. The flags cross from ``clk`` through synchronisers, so
-   the first captures after a start can still show the previous result.
+   set and then clear. The flags cross from ``clk`` through synchronisers and
+   change only while ``BUSY`` is set, so the captures before ``BUSY`` is seen
+   set can still show the previous result.
 5. Read the flags of the last capture. Every done flag must be set and every
    fail flag clear, and ``REFUSED`` set means that no test ran.
 

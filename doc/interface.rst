@@ -45,9 +45,12 @@ directly, and the TAP leaves Test-Logic-Reset at the first rising edge of
        their reset values, the measurement to idle and ``CTX_RUN`` to zero.
        The coefficient and trace contents are undefined afterwards, and the
        coefficients must be loaded again.
-     - Samples are ignored and ``m_axis_tvalid`` is low. The register port
-       holds a request without acknowledging it and completes it once the
-       core has left reset. The TAP keeps working, and an MBIST start is
+     - Samples are ignored and ``m_axis_tvalid`` is low. A register request
+       whose acknowledge had reached the ``reg_clk`` side completes with the
+       core's answer, because read data and error are held in core registers
+       without reset. The register port holds any other request without
+       acknowledging it and completes it once the core has left reset. The
+       TAP keeps working, and an MBIST start is
        refused. A start that the core had taken is lost, or taken again
        after the reset if its handshake had not yet closed. Done flags all
        clear with ``BUSY`` and ``REFUSED`` low show that it was lost.
@@ -281,7 +284,9 @@ registers above them.
      - global registers
 
 An address that holds no register reads as zero with ``reg_err`` set, and a
-write to it is refused.
+write to it is refused. A write to a read-only register is refused with
+``reg_err``. Bits that no field names read as zero, and writes to them are
+ignored.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -304,7 +309,8 @@ Global registers
      - W
      - 0
      - bit 0 ``START`` arms a measurement, bit 1 ``ABORT`` ends it without a
-       drain; reads as zero
+       drain. A write with both bits set acts as ``START`` alone. The
+       register reads as zero.
    * - ``0x802``
      - ``STATUS``
      - R, W1C
@@ -331,7 +337,7 @@ Global registers
      - ``GATE_DELAY``
      - RW
      - 0
-     - cycles from the trigger's gate opening to bin 0, 16 bits
+     - cycles from the trigger's gate opening to bin 0, 0 to 65,535
    * - ``0x807``
      - ``BIN_LENGTH``
      - RW
@@ -361,8 +367,8 @@ Global registers
        delay lines of local contexts 0 and 1, 3 trace)
 
 ``GATE_DELAY``, ``BIN_LENGTH``, ``BIN_COUNT`` and ``SWEEP_COUNT`` can be written
-only while the measurement is idle. A write at another time, or of a value
-outside the stated range, is refused.
+only while the measurement is idle. A write at another time, or of a word
+whose value lies outside the stated range, is refused.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -447,8 +453,15 @@ Where requests meet
      - refused with ``reg_err``
    * - ``ABORT`` while idle
      - has no effect
+   * - ``ABORT`` during a drain
+     - the engine returns to idle. A beat that ``m_axis`` already offers
+       stays until it is accepted, framed as its bin, and no further beat
+       follows
+   * - ``ABORT`` that meets the end of a drain
+     - the engine returns to idle, and ``DONE`` may or may not be set
    * - ``CTX_ENABLE`` written during a measurement
-     - accepted; takes effect at the next ``START``
+     - accepted. A set bit takes effect at the next ``START``, and a cleared
+       bit stops its context when the measurement returns to idle
    * - ``CTX_ENABLE`` bit cleared while idle
      - the context stops at once
    * - Bin sum or count reaching all ones
@@ -470,8 +483,10 @@ Where requests meet
 JTAG TAP
 --------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-``0b0101``.
+The TAP controller, the 4-bit instruction register, which captures
+``0b0101``, and the ``IDCODE`` and ``BYPASS`` instructions follow IEEE 1149.1.
+The TAP has no boundary-scan register and no ``SAMPLE/PRELOAD`` or ``EXTEST``
+instruction.
 
 .. list-table::
    :header-rows: 1
@@ -491,9 +506,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 
 The MBIST register captures the fail flags in bits 15:0, the done flags in
 bits 31:16, ``BUSY`` in bit 32 and ``REFUSED`` in bit 33. An Update-DR with
-bit 0 set requests a start. A start clears the done and fail flags and
-``REFUSED``, and runs March C- on every port of all 16 macros at the core
-clock. A refused start sets ``REFUSED`` and leaves the other flags as they
+bit 0 set requests a start. A start sets ``BUSY``, clears ``REFUSED`` and
+runs March C- on every port of all 16 macros at the core clock. The done and
+fail flags are cleared after ``BUSY`` is set, and ``BUSY`` clears after the
+final flags are written, so the flags change only while ``BUSY`` is set. A
+refused start sets ``REFUSED`` and leaves the other flags as they
 were. The coefficient and trace contents are undefined after a BIST run.
 
 Slice ports

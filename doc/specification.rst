@@ -55,10 +55,11 @@ The top accepts samples while at least one context runs, and numbers the
 accepted samples from zero after the core reset. The sample with index ``k``
 is the one whose ``s_axis_tvalid`` is sampled high at the clock edge
 ``a(k)``. While no context runs the sample input registers are not clocked. The source must present exactly one sample every four
-cycles while any context runs, so ``a(k + 1) = a(k) + 4``. A valid that comes
-less than four cycles after the previous one sets the sticky status bit
-``SAMPLE_ERROR``, and results are then undefined until the next measurement
-start. A longer gap is allowed while no context runs.
+cycles while any context runs, so ``a(k + 1) = a(k) + 4``. A sample accepted
+less than four cycles after the previous accepted one sets the sticky status
+bit ``SAMPLE_ERROR``, and results are then undefined until a measurement start
+that comes at least 512 cycles after the last such short gap. A longer gap is
+allowed while no context runs.
 
 The top sends the low four bits of the index with every sample to all slices.
 Each slice derives its 64-cycle frame, its CIC decimation phase and its filter
@@ -204,9 +205,10 @@ Starting, settling and stopping a context
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A context runs while its bit in ``CTX_RUN`` is set. At a measurement start
-``CTX_RUN`` takes the value of ``CTX_ENABLE``. While no measurement is armed,
-running or draining, a cleared enable bit stops its context at once, and a set
-bit waits for the next measurement start. An enabled context therefore keeps
+``CTX_RUN`` takes the value of ``CTX_ENABLE``. A cleared enable bit stops its
+context at once while no measurement is armed, running or draining, and
+otherwise when the measurement returns to idle. A set bit waits for the next
+measurement start. An enabled context therefore keeps
 running from one measurement to the next, settled, and a context that stays
 running across measurements is not restarted.
 
@@ -217,7 +219,7 @@ which each context's blocks begin. Its NCO phase is zero for that sample and
 its CIC is cleared. When a context stops, the filter abandons its block in
 progress and discards its pending outputs. Its delay line still holds old
 samples, so its gate is held closed for its first 16 filtered outputs,
-``y(k0 / 4)`` to ``y(k0 / 4 + 15)``, which is 256 cycles. From ``y(k0 / 4 +
+``y(k0 / 4)`` to ``y(k0 / 4 + 15)``, which span 256 cycles. From ``y(k0 / 4 +
 16)`` on, every tap and every CIC term comes from samples at or after ``k0``.
 ``CTX_SETTLED`` shows which running contexts have passed this point.
 
@@ -236,14 +238,16 @@ cycles::
 
     E + 4 + D + b * B  <=  t  <  E + 4 + D + (b + 1) * B,     b = 0 .. N-1
 
-A trigger is ignored, and sets the sticky status bit ``TRIG_IGNORED``, while a
-sweep runs, while no measurement is armed, and while a measurement's results
-are being drained. After the last sweep the collector drains the trace words
-of every running context to ``m_axis``, in ascending context order and bins 0
-to ``N - 1`` within a context, with ``m_axis_tlast`` on each context's last
-bin. The drain begins only after every slice reports that its last
-read-modify-write is complete. When the last beat has been accepted the
-engine returns to idle and sets ``DONE``.
+A trigger whose ``E`` comes at least ``D + N * B + 1`` cycles after the ``E``
+of the running sweep starts the next sweep, and an earlier one is ignored. A
+trigger is also ignored while no measurement is armed and while a measurement's
+results are being drained. Every ignored trigger sets the sticky status bit
+``TRIG_IGNORED``. After the last sweep the collector drains the trace words of
+every running context to ``m_axis``, in ascending context order and bins 0 to
+``N - 1`` within a context, with ``m_axis_tlast`` on each context's last bin.
+The drain begins only after every slice reports that its last read-modify-write
+is complete. When the last beat has been accepted the engine returns to idle
+and sets ``DONE``.
 
 Constants
 ~~~~~~~~~
@@ -364,15 +368,17 @@ Crossings
    * - ``clk`` answer
      - ``reg_clk``
      - acknowledge level through a two-stage synchroniser; read data and
-       error held stable in core registers
+       error held stable in core registers without reset
    * - ``jtag_tck`` BIST start
      - ``clk``
      - request level through a two-stage synchroniser, closed by an
        acknowledge level back to ``jtag_tck``
    * - ``clk`` BIST status
      - ``jtag_tck``
-     - each flag through a two-stage synchroniser; the flags change only
-       while ``BUSY`` is set, and ``BUSY`` is read with them
+     - each flag through a two-stage synchroniser. The done and fail flags
+       are cleared in the cycle after ``BUSY`` is set, and ``BUSY`` clears in
+       the cycle after the final flags are written, so the flags change only
+       while ``BUSY`` is set. ``BUSY`` is read with them.
    * - ``rst_n``, ``reg_rst_n``
      - own domain
      - asserted asynchronously, released through a two-stage reset

@@ -179,35 +179,48 @@ top-views: platform
 			VIEWS_SDC=$(CURDIR)/constraints/aclr_engine_views.sdc || exit 1 ; \
 	done
 
-# functional ECO
+# functional ECOs
 # Release 1.3 holds the memory BIST start while a coefficient access is in
-# progress. The frozen top (release 1.2.1) is built as above; the RTL and
-# bench change are patches that apply to a copy under build/eco, whose
-# synthesis is the reference for equivalence. The ECO itself edits the
-# frozen top's routed database after its closure ECO (flow variant eco) and
-# writes the flow variant bist_start_order, from which the ECO's sign-off,
-# views and hand-off read.
+# progress (bist_start_order, on release 1.2.1's top after its closure ECO).
+# Release 1.5 blocks a trace read in the cycle of an ABORT, keeps the
+# register port's answer through a core reset and clears the BIST flags and
+# BUSY on different edges (abort_read_busy, on release 1.4's top). Each
+# ECO's RTL and bench are a copy under build/eco with the patches of every
+# ECO up to its own applied in order, and that copy's synthesis is the
+# reference for equivalence. The ECO script edits the routed database of the
+# release before it and writes the flow variant of the ECO's name, from
+# which its sign-off, views and hand-off read.
+eco_patches.bist_start_order := bist_start_order
+eco_patches.abort_read_busy := bist_start_order abort_read_busy
+eco_tests.bist_start_order := bist_order
+eco_tests.abort_read_busy := bist_order drain_abort read_reset
 eco_name := bist_start_order
-eco_copy := $(build)/eco/$(eco_name)
-eco_synth := $(eco_copy)/synth/results/ihp-sg13g2/aclr_engine/base
+eco_copy = $(build)/eco/$(1)
+eco_synth = $(build)/eco/$(1)/synth/results/ihp-sg13g2/aclr_engine/base
 top_functional := $(build)/aclr_engine/results/ihp-sg13g2/aclr_engine/$(eco_name)
-eco_verilog = $(sort $(wildcard $(eco_copy)/rtl/common/*.sv)) $(sort $(wildcard $(eco_copy)/rtl/top/*.sv))
+eco_verilog = $(sort $(wildcard $(call eco_copy,$(1))/rtl/common/*.sv)) $(sort $(wildcard $(call eco_copy,$(1))/rtl/top/*.sv))
 
 .PHONY: eco-sources eco-synth top-functional top-functional-views
 
 # patch runs inside the copy, since GNU patch refuses to write through a
 # build folder that is a link
-eco-sources:
-	rm -rf $(eco_copy)/rtl $(eco_copy)/tb
-	mkdir -p $(eco_copy)
-	cp -r rtl tb $(eco_copy)/
-	cd $(eco_copy) && patch -p1 -s -i $(CURDIR)/eco/$(eco_name)/rtl.patch && \
-		patch -p1 -s -i $(CURDIR)/eco/$(eco_name)/tb.patch
-	python3 scripts/eco_design.py build/eco/$(eco_name) bist_order
+eco-sources: eco-sources-bist_start_order eco-sources-abort_read_busy
 
-eco-synth: platform eco-sources
-	$(top) WORK_HOME=$(eco_copy)/synth VERILOG_FILES="$(eco_verilog)" clean_synth synth
-	RESULTS=$(eco_synth) openroad -exit -no_init -no_splash scripts/synth_netlist.tcl
+eco-sources-%:
+	rm -rf $(call eco_copy,$*)/rtl $(call eco_copy,$*)/tb
+	mkdir -p $(call eco_copy,$*)
+	cp -r rtl tb $(call eco_copy,$*)/
+	set -e; cd $(call eco_copy,$*) && for patch in $(eco_patches.$*); do \
+		patch -p1 -s -i $(CURDIR)/eco/$$patch/rtl.patch ; \
+		patch -p1 -s -i $(CURDIR)/eco/$$patch/tb.patch ; \
+	done
+	python3 scripts/eco_design.py build/eco/$* $(eco_tests.$*)
+
+eco-synth: eco-synth-bist_start_order eco-synth-abort_read_busy
+
+eco-synth-%: platform eco-sources-%
+	$(top) WORK_HOME=$(call eco_copy,$*)/synth VERILOG_FILES="$(call eco_verilog,$*)" clean_synth synth
+	RESULTS=$(call eco_synth,$*) openroad -exit -no_init -no_splash scripts/synth_netlist.tcl
 
 top-functional: platform
 	rm -rf $(top_functional)
@@ -264,6 +277,38 @@ top-scan-order: platform
 		RELEASED_ODB=$(top_functional)/6_final.odb RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl RUN_LOG_NAME_STEM=6_slice_abstract
 	$(top) FLOW_VARIANT=scan_order ADDITIONAL_GDS=$(slice_scan_order)/6_final.gds do-gds
 
+# Release 1.5's top is release 1.4's after the functional ECO
+# abort_read_busy. The edit runs on release 1.3's database (variant
+# bist_start_order), which release 1.4's top equals but for the slice's
+# abstract, because the detailed router reads spacing violations round the
+# top's clock cells in the database read from DEF, and does not clear them
+# (variant abort_read_busy1). The result is then read again from its DEF with
+# the recovered slice's abstract, as release 1.4's top was, and streamed with
+# the recovered slice's GDS (variant abort_read_busy).
+top_release := $(build)/aclr_engine/results/ihp-sg13g2/aclr_engine/abort_read_busy
+release_slice = SLICE_VIEWS=$(build)/aclr_slice/views_scan_order ADDITIONAL_GDS=$(slice_scan_order)/6_final.gds
+
+.PHONY: top-abort-read-busy top-abort-read-busy-views
+top-abort-read-busy: platform
+	rm -rf $(top_release) $(top_release)1
+	$(top) FLOW_VARIANT=$(eco_name) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_abort_read_busy.tcl \
+		RUN_LOG_NAME_STEM=6_eco_abort_read_busy ECO_RESULTS=$(top_release)1
+	$(top) FLOW_VARIANT=abort_read_busy1 do-6_report
+	mkdir -p $(top_release) $(build)/aclr_engine/logs/ihp-sg13g2/aclr_engine/abort_read_busy
+	cd $(top_release)1 && cp 6_final.def 6_final.v 6_final.sdc 6_final.spef $(top_release)/
+	$(top) FLOW_VARIANT=abort_read_busy $(release_slice) run RELEASED_ODB=$(top_release)1/6_final.odb \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl RUN_LOG_NAME_STEM=6_slice_abstract
+	$(top) FLOW_VARIANT=abort_read_busy $(release_slice) do-gds
+	LAYOUT_ROUTED=1 LAYOUT_STRIP_IMAGE=$(CURDIR)/runs/aclr_engine_abort_read_busy_strip.png \
+		$(call picture,aclr_engine,6_final,abort_read_busy,abort_read_busy)
+
+top-abort-read-busy-views: platform
+	for corner in slow fast typ; do \
+		$(top) FLOW_VARIANT=abort_read_busy $(release_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+			RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner VIEWS_DIR=$(build)/aclr_engine/views_abort_read_busy \
+			VIEWS_SDC=$(CURDIR)/constraints/aclr_engine_views.sdc || exit 1 ; \
+	done
+
 # The removed hold buffers stand under except in the recovery's frozen check.
 # The list is written from the first round's, and committed.
 .PHONY: scan-order-except
@@ -282,11 +327,12 @@ slice-scan-order-views: platform
 # GDS, abstract LEF, Liberty at three corners, netlist, parasitics at three
 # corners, the constraints of each mode and the scan chain order (chain,
 # position, flop, clock edge, written from the routed database), for release
-# 1.4: the slice after its scan chain recovery and the top after the
-# functional ECO. The parasitics are sign-off's own extraction.
+# 1.5: the slice after its scan chain recovery and the top after the
+# functional ECO abort_read_busy. The parasitics are sign-off's own
+# extraction.
 handoff_dir := $(build)/handoff
 handoff_levels := aclr_slice:scan_order:views_scan_order:aclr_slice_scan_order \
-	aclr_engine:scan_order:views_$(eco_name):aclr_engine_scan_order
+	aclr_engine:abort_read_busy:views_abort_read_busy:aclr_engine_abort_read_busy
 handoff:
 	rm -rf $(handoff_dir)
 	set -e; for entry in $(handoff_levels); do \

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # The checks that run at every landing: model, bench, coverage and mutants at
-# both levels, the bench of the functional ECO's patched copy, and the flow through the slice's placement with its floorplan
-# check and the early sign-off of both levels. Prints one line per check and
-# a closing count, and exits 1 if any check failed.
+# both levels, the bench of the functional ECO's patched copy, and the flow
+# through the slice's placement and the top's floorplan, each with its
+# floorplan check, and the early sign-off of both levels. Prints one line per
+# check and a closing count, and exits 1 if any check failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -61,9 +62,9 @@ run engine_function signoff run signoff/aclr_engine.toml --only "$function_check
   --out build/signoff/check_engine &
 wait
 
-# the functional ECO's patched RTL and bench
-if run eco_sources make eco-sources && [ "$(cat $logs/eco_sources.verdict)" = pass ]; then
-  run eco_function signoff run signoff/aclr_engine_eco.toml --only lock,design,bench -j 7 \
+# the patched RTL and bench of release 1.5's functional ECO
+if run eco_sources make eco-sources-abort_read_busy && [ "$(cat $logs/eco_sources.verdict)" = pass ]; then
+  run eco_function signoff run signoff/aclr_engine_abort_read_busy.toml --only lock,design,bench -j 7 \
     --out build/signoff/check_engine_eco
 fi
 
@@ -72,11 +73,21 @@ if run slice_place make slice-place NUM_CORES=12 && [ "$(cat $logs/slice_place.v
   run slice_floorplan floorplan aclr_slice "$slice_results/3_place.odb"
   run slice_early signoff run signoff/aclr_slice.toml --early "$slice_results/3_place.odb" -j 4 \
     -D variant=base --out build/signoff/check_slice_early
-  run floorplan_fault_write env ODB="$slice_results/3_place.odb" ODB_OUT="$logs/floorplan_fault.odb" \
+  run floorplan_fault_write env LEVEL=aclr_slice ODB="$slice_results/3_place.odb" ODB_OUT="$logs/floorplan_fault.odb" \
     openroad -exit -no_init -no_splash scripts/floorplan_fault.tcl
   run_fault floorplan_fault "MISS  aclr_slice coefficient_macro" floorplan aclr_slice "$logs/floorplan_fault.odb"
   run top_floorplan_build make slice-abstract top-synth top-floorplan NUM_CORES=12 \
     SLICE_VIEWS="$PWD/$slice_results"
+
+  # top floorplan
+  # The top's chains are stitched after global placement, so the check
+  # leaves them out here and says so.
+  CHAINS_STITCHED=0 run top_floorplan floorplan aclr_engine "$top_results/2_floorplan.odb"
+  run top_floorplan_fault_write env LEVEL=aclr_engine ODB="$top_results/2_floorplan.odb" \
+    ODB_OUT="$logs/top_floorplan_fault.odb" openroad -exit -no_init -no_splash scripts/floorplan_fault.tcl
+  CHAINS_STITCHED=0 run_fault top_floorplan_fault "MISS  aclr_engine channel 2" \
+    floorplan aclr_engine "$logs/top_floorplan_fault.odb"
+  run top_floorplan_fault_pin grep -q "^MISS  aclr_engine pin_side west" "$logs/top_floorplan_fault.log"
   run top_early signoff run signoff/aclr_engine.toml --early "$top_results/2_floorplan.odb" -j 4 \
     -D slice_views="$slice_results" -D variant=base \
     --out build/signoff/check_engine_early

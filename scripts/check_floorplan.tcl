@@ -2,8 +2,10 @@
 # targets of the specification. Usage:
 #   openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 # with LEVEL (aclr_slice or aclr_engine), ODB, CONFIG (the level's config.mk),
-# LIMITS (the level's limits file) and optionally PENDING (signoff/pending) in
-# the environment. Exits 1 on a miss that signoff/pending does not list.
+# LIMITS (the level's limits file) and optionally PENDING (default
+# signoff/pending) and CHAINS_STITCHED (0 for a database before global
+# placement) in the environment. Exits 1 on a miss that the pending list
+# does not hold.
 
 set level $::env(LEVEL)
 set misses {}
@@ -100,7 +102,8 @@ if { $level eq "aclr_slice" } {
     [format "%.1f%% of %.0f um2 (allowed %.0f to %.0f)" \
       $utilisation $core_area $utilisation_floor $utilisation_ceiling]
 } else {
-  puts [format "note  $level utilisation %.1f%% of %.0f um2" $utilisation $core_area]
+  puts [format "note  $level utilisation: %.1f%% of %.0f um2, not judged, the top has no target" \
+    $utilisation $core_area]
 }
 
 # macros inside the core, on the grid, clear of each other
@@ -150,7 +153,13 @@ foreach net {VDD VSS} {
 # keep-outs
 # Every standard cell must stay clear of each macro's outline grown by its
 # halo, so the pin side of each macro is free for its data registers' wires.
-set halo [setting MACRO_HALO_SIDES]
+# The top sets no halo round its slices; its cells are held to the strip
+# further down.
+if { $level eq "aclr_slice" } {
+  set halo [setting MACRO_HALO_SIDES]
+} else {
+  set halo 0.0
+}
 set intruders 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -207,6 +216,16 @@ proc check_sides { rules } {
   }
 }
 
+proc pin_x { name } {
+  global block dbu
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" || [llength [$bterm getBPins]] == 0 } {
+    return ""
+  }
+  set box [$bterm getBBox]
+  return [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+}
+
 proc macro_of { pattern } {
   global macros
   set found {}
@@ -261,13 +280,90 @@ if { $level eq "aclr_engine" } {
     set west [lindex $ordered [expr { $index - 1 }] 0]
     set east [lindex $ordered $index 0]
     set channel [expr { ([[$east getBBox] xMin] - [[$west getBBox] xMax]) / $dbu }]
-    expect "channel $index" [expr { $channel > 0 && $channel <= 30.0 }] [format "%.1f um" $channel]
+    expect "channel $index" [expr { $channel > 0 && $channel <= 30.0 }] \
+      [format "%.2f um between %s and %s" $channel [$west getName] [$east getName]]
   }
+
+  # orientation
+  foreach item $ordered {
+    set inst [lindex $item 0]
+    expect "slice_orientation [$inst getName]" [expr { [$inst getOrient] eq "R0" }] \
+      "[$inst getOrient], R0 wanted"
+  }
+
+  # plain channels
+  # Rows stand only in the strip, so a cell above it sits in a channel or on
+  # a slice.
+  set strip_top [expr { $core_bottom + [setting STRIP_HEIGHT] }]
+  set above 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] && [$inst isPlaced] \
+      && [[$inst getBBox] yMax] > round($strip_top * $dbu) } {
+      incr above
+    }
+  }
+  expect strip_cells [expr { $above == 0 }] [format "%d cells above the strip's top at %.2f um" $above $strip_top]
+
+  # pins
   check_sides {
     {west {clk rst_n s_axis_* trigger}}
     {east {m_axis_* reg_*}}
     {south {jtag_* scan_* test_mode}}
   }
+  set high {}
+  foreach bterm [$block getBTerms] {
+    if { [lindex [pin_side $bterm] 0] in {west east} && [[$bterm getBBox] yMax] > round($strip_top * $dbu) } {
+      lappend high [$bterm getName]
+    }
+  }
+  expect pins_beside_strip [expr { [llength $high] == 0 }] \
+    "[llength $high] west and east pins above [format %.2f $strip_top] um: [lrange $high 0 5]"
+
+  # scan ports under their slices
+  set wrong {}
+  set slice_ports_west 0.0
+  set slice_ports_east $core_right
+  foreach item $ordered slice {0 1 2 3} {
+    set box [[lindex $item 0] getBBox]
+    foreach port {scan_in scan_out} {
+      for { set bit 0 } { $bit < 4 } { incr bit } {
+        set name "$port\[[expr { 4 * $slice + $bit }]\]"
+        set x [pin_x $name]
+        if { $x eq "" || $x < [$box xMin] / $dbu || $x > [$box xMax] / $dbu } {
+          lappend wrong $name
+        } elseif { $slice < 2 } {
+          set slice_ports_west [expr { max($slice_ports_west, $x) }]
+        } else {
+          set slice_ports_east [expr { min($slice_ports_east, $x) }]
+        }
+      }
+    }
+  }
+  expect scan_ports_under_slices [expr { [llength $wrong] == 0 }] \
+    "[expr { 32 - [llength $wrong] }] of 32 under their slice, elsewhere: [lrange $wrong 0 5]"
+
+  # The TAP, the test controls and the top's own chains lie mid-die, east of
+  # the ports of slices 0 and 1 and west of those of slices 2 and 3.
+  set names [list scan_en test_mode]
+  foreach bterm [$block getBTerms] {
+    if { [string match jtag_* [$bterm getName]] } {
+      lappend names [$bterm getName]
+    }
+  }
+  for { set bit 16 } { $bit < 20 } { incr bit } {
+    lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  set wrong {}
+  foreach name $names {
+    set x [pin_x $name]
+    if { $x eq "" || $x <= $slice_ports_west || $x >= $slice_ports_east } {
+      lappend wrong $name
+    }
+  }
+  expect test_ports_middle [expr { [llength $wrong] == 0 }] \
+    [format "%d of %d between %.2f and %.2f um, elsewhere: %s" \
+      [expr { [llength $names] - [llength $wrong] }] [llength $names] \
+      $slice_ports_west $slice_ports_east [lrange $wrong 0 5]]
 }
 
 # scan chains
@@ -292,10 +388,12 @@ proc buffered { net } {
 }
 
 set chains [setting SCAN_CHAINS]
-set traced 0
+set first_chain [setting SCAN_CHAIN_OFFSET]
+set stitched [expr { ![info exists ::env(CHAINS_STITCHED)] || $::env(CHAINS_STITCHED) }]
+set traced {}
 set lengths {}
 foreach bterm [$block getBTerms] {
-  if { ![string match scan_in* [$bterm getName]] } {
+  if { !$stitched || ![string match scan_in* [$bterm getName]] } {
     continue
   }
   set net [$bterm getNet]
@@ -328,18 +426,34 @@ foreach bterm [$block getBTerms] {
     }
   }
   if { $ended && $length > 0 } {
-    incr traced
+    lappend traced [$bterm getName]
     lappend lengths $length
   }
 }
-expect scan_chains [expr { $traced == $chains }] "$traced of $chains chains traced, lengths $lengths"
+set ports {}
+for { set chain $first_chain } { $chain < $first_chain + $chains } { incr chain } {
+  lappend ports "scan_in\[$chain\]"
+}
+set skipped {}
+if { $stitched } {
+  expect scan_chains [expr { [lsort -dictionary $traced] eq $ports }] \
+    "[llength $traced] of $chains chains traced, from [join $traced { }], lengths $lengths"
+} else {
+  puts "skip  $level scan_chains: not traced, because the flow stitches the chains after global\
+    placement and CHAINS_STITCHED=0 marks this database as earlier"
+  lappend skipped scan_chains
+}
 
 # verdict
 set open {}
 set failing {}
 set pending_rows {}
-if { [info exists ::env(PENDING)] && [file exists $::env(PENDING)] } {
-  set fh [open $::env(PENDING)]
+set pending_path signoff/pending
+if { [info exists ::env(PENDING)] } {
+  set pending_path $::env(PENDING)
+}
+if { [file exists $pending_path] } {
+  set fh [open $pending_path]
   set pending_rows [split [read $fh] "\n"]
   close $fh
 }
@@ -357,7 +471,8 @@ foreach name $misses {
     lappend failing $name
   }
 }
-puts "floorplan $level: $passes passed, [llength $misses] missed, [llength $open] of them pending"
+puts "floorplan $level: $passes passed, [llength $misses] missed, [llength $open] of them pending,\
+  skipped: [expr { [llength $skipped] ? [join $skipped {, }] : {none} }]"
 if { [llength $failing] > 0 } {
   puts "FAIL: [join $failing {, }]"
   exit 1

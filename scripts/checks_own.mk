@@ -12,9 +12,9 @@ own_views := $(own_work)/$(STAGE)
 # extracted it, the routed top the functional ECO's (ENGINE_VARIANT, whose
 # sign-off run ENGINE_SIGNOFF extracted it), and the placed ones the flow's
 # own. The defaults are release 1.3's layouts; make signoff judges release
-# 1.4's with SLICE_VARIANT=scan_order and the configurations of the
-# recovery. ENGINE_VARIANT=eco ENGINE_SIGNOFF=aclr_engine judge the frozen
-# top.
+# 1.5's with SLICE_VARIANT=scan_order, ENGINE_VARIANT=abort_read_busy and
+# their configurations. ENGINE_VARIANT=eco ENGINE_SIGNOFF=aclr_engine judge
+# the frozen top.
 SLICE_VARIANT ?= eco
 SLICE_SIGNOFF ?= aclr_slice
 ENGINE_VARIANT ?= bist_start_order
@@ -55,11 +55,11 @@ endif
 typical_spef = $(subst CORNER,typ_1p20V_25C,$(1))
 slow_spef = $(subst CORNER,slow_1p08V_125C,$(1))
 
-.PHONY: own-checks scan-sim four-state flat-timing level-figures power-ratios gated-flops \
+.PHONY: own-checks scan-sim four-state flat-timing level-figures power-ratios gated-flops floorplan \
 	fault-scan-sim fault-four-state fault-flat-timing fault-level-figures fault-power-ratios fault-gated-flops \
-	fault-tap-release
+	fault-tap-release fault-floorplan
 
-own-checks: scan-sim hold-buffers four-state flat-timing level-figures power-ratios gated-flops
+own-checks: scan-sim hold-buffers four-state flat-timing level-figures power-ratios gated-flops floorplan
 
 # netlists from the databases
 view_liberty := $(check_libs)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(check_srams),$(check_libs)/$(sram)_typ_1p20V_25C.lib)
@@ -142,11 +142,21 @@ level-figures:
 	$(own_openroad) scripts/level_figures.tcl || status=1; \
 	exit $$status
 
+# floorplan and scan targets
+floorplan_check = LEVEL=$(1) ODB=$(2) CONFIG=flow/$(1)/config.mk LIMITS=signoff/$(1).limits.toml \
+	$(own_openroad) scripts/check_floorplan.tcl
+
+floorplan:
+	status=0; \
+	$(call floorplan_check,aclr_slice,$(SLICE_ODB)) || status=1; \
+	$(call floorplan_check,aclr_engine,$(ENGINE_ODB)) || status=1; \
+	exit $$status
+
 # planted faults
 # The pending list is left out, so a planted fault always prints MISS.
 own_faults := $(own_views)/faults
-fault-scan-sim fault-four-state fault-flat-timing fault-level-figures fault-power-ratios fault-gated-flops: \
-	export PENDING = /dev/null
+fault-scan-sim fault-four-state fault-flat-timing fault-level-figures fault-power-ratios fault-gated-flops \
+	fault-floorplan: export PENDING = /dev/null
 
 fault-scan-sim: $(own_netlists) $(scan_orders)
 	mkdir -p $(own_faults)
@@ -221,16 +231,24 @@ fault-level-figures:
 		$(own_openroad) scripts/level_figures.tcl | tee $(own_faults)/level_figures.log
 	grep -q "^MISS aclr_slice.utilisation" $(own_faults)/level_figures.log
 
+fault-floorplan:
+	mkdir -p $(own_faults)
+	LEVEL=aclr_engine ODB=$(ENGINE_ODB) ODB_OUT=$(own_faults)/aclr_engine_floorplan.odb \
+		$(own_openroad) scripts/floorplan_fault.tcl
+	$(call floorplan_check,aclr_engine,$(own_faults)/aclr_engine_floorplan.odb) | tee $(own_faults)/floorplan.log
+	grep -q "^MISS  aclr_engine channel 2:" $(own_faults)/floorplan.log
+	grep -q "^MISS  aclr_engine pin_side west" $(own_faults)/floorplan.log
+
 # The fault makes the TAP's jtag_tdo flop take jtag_tdi at a falling edge in
 # Test-Logic-Reset. The bench's resets run on that RTL must then fail in its
 # TAP release check, which covers the multicycle on jtag_trst_n, at its
 # first look, ahead of the first rising jtag_tck edge after the release.
 # patch writes to its standard output, because GNU patch 2.8 refuses to
 # create a file through build/ when that is a link out of the checkout.
-# The bench and RTL are the ECO's patched copy (make eco-sources), whose TAP
+# The bench and RTL are release 1.5's patched copy (make eco-sources), whose TAP
 # is the frozen one.
 tap_fault := $(own_faults)/tap_release
-tap_design ?= build/eco/bist_start_order
+tap_design ?= build/eco/abort_read_busy
 tap_fault_rtl = $(filter-out %/rtl/top/aclr_jtag_tap.sv,$(shell python3 -c \
 	'import json; print(" ".join(json.load(open("$(tap_design)/design.json"))["files"]))'))
 tap_fault_models := $(foreach model,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \

@@ -15,20 +15,20 @@ aclr_engine,synth_cells,3509
 aclr_engine,timed_endpoints,10170
 aclr_engine,wire_length_um,2.18565e+06
 aclr_engine_abort_read_busy,bench_filtered_samples_per_kcycle,500
-aclr_engine_abort_read_busy,cell_area_um2,151199
+aclr_engine_abort_read_busy,cell_area_um2,151192
 aclr_engine_abort_read_busy,core_area_um2,9.69002e+06
 aclr_engine_abort_read_busy,die_area_um2,9.84096e+06
 aclr_engine_abort_read_busy,excepted_endpoints,1866
 aclr_engine_abort_read_busy,exceptions,44
-aclr_engine_abort_read_busy,hold_slack_ns,0.079829
+aclr_engine_abort_read_busy,hold_slack_ns,0.079825
 aclr_engine_abort_read_busy,max_delays_ns,67.14
 aclr_engine_abort_read_busy,multicycles,3
 aclr_engine_abort_read_busy,period_ns,7.14
-aclr_engine_abort_read_busy,power_mw,208.185
-aclr_engine_abort_read_busy,setup_slack_ns,0.123956
+aclr_engine_abort_read_busy,power_mw,208.184
+aclr_engine_abort_read_busy,setup_slack_ns,0.122283
 aclr_engine_abort_read_busy,synth_cells,3473
 aclr_engine_abort_read_busy,timed_endpoints,10071
-aclr_engine_abort_read_busy,wire_length_um,2.18807e+06
+aclr_engine_abort_read_busy,wire_length_um,2.18804e+06
 aclr_engine_eco,bench_filtered_samples_per_kcycle,500
 aclr_engine_eco,cell_area_um2,150922
 aclr_engine_eco,core_area_um2,9.69002e+06

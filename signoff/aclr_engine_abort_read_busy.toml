@@ -27,8 +27,8 @@ gds = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/$variant/6_final.gds"
 [frozen]
 start = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/scan_order/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO adds logic cells in free sites, rewires their nets and removes the two gates of the memory BIST controller that it leaves unread; every other placed cell, the clock tree and the top's pins stay as released"
-except = ["u_mbist_ctrl/_247_", "u_mbist_ctrl/_264_"]
+reason = "the ECO adds logic cells in free sites, rewires their nets and removes the two gates of the memory BIST controller and the reset buffer of the register port's answer flops that it leaves unread; every other placed cell, the clock tree and the top's pins stay as released"
+except = ["u_mbist_ctrl/_247_", "u_mbist_ctrl/_264_", "u_reg_port/fanout1366"]
 
 # bounds of the ECO, derived in the implementation manual (Functional ECO)
 [[goal]]
@@ -37,7 +37,7 @@ max = 39
 
 [[goal]]
 figure = "cells_removed"
-max = 2
+max = 3
 
 [[goal]]
 figure = "cells_resized"

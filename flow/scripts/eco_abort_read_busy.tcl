@@ -226,6 +226,22 @@ foreach flop $answer_flops reset $answer_resets {
   lappend added $tie
 }
 
+# A buffer of the reset tree that fed only answer flops is left unread and
+# removed, and so on up the tree.
+set removed_nets {}
+foreach net [lsort -unique $answer_resets] {
+  while { [llength [loads_of $net]] == 0 && [passes [driver_of $net]] } {
+    set driver [driver_of $net]
+    set input [pin_net $driver A]
+    utl::info FLW 1025 "ECO: [$driver getName] removed."
+    lappend removed_nets $net
+    lappend touched $input
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # flags' clock gate
 foreach {pin net} [list A $guard B_N $not_idle] {
   set iterm [$flag_enable findITerm $pin]
@@ -241,7 +257,7 @@ foreach {inst old new} [list $hold_gate $clear $not_idle $start_gate $neither $i
   $iterm connect $new
   lappend touched $new
 }
-set removed_nets [list $clear $neither]
+lappend removed_nets $clear $neither
 foreach inst [list $clear_decode $state_decode] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -250,17 +266,11 @@ foreach inst [list $clear_decode $state_decode] {
     }
   }
 }
-set touched [lmap net $touched {
-  if { $net in $removed_nets } {
-    continue
-  }
-  set net
-}]
 foreach inst [list $clear_decode $state_decode] {
   utl::info FLW 1025 "ECO: [$inst getName] removed."
   odb::dbInst_destroy $inst
 }
-foreach net $removed_nets {
+foreach net [list $clear $neither] {
   odb::dbNet_destroy $net
 }
 
@@ -348,6 +358,13 @@ if { $reached != 32 } {
   utl::error FLW 1022 "ECO: $reached of 32 flag gates read bist_not_open."
 }
 utl::info FLW 964 "ECO: [llength $added] cells added."
+
+set touched [lmap net $touched {
+  if { $net in $removed_nets } {
+    continue
+  }
+  set net
+}]
 
 # legalise the new cells only
 legalise_added $routed

@@ -877,6 +877,17 @@ of the first.
 Functional ECO
 --------------
 
+Two functional changes are made as ECOs on released tops, each with its RTL
+and bench as patches in ``eco/NAME`` that ``make eco-sources-NAME`` applies,
+after those of the ECOs before it, to the copy ``build/eco/NAME``, whose
+synthesis (``make eco-synth-NAME``) is the reference for equivalence. No tool
+computes a patch, so each netlist edit is written out by hand and proved by
+sign-off's ``equiv`` against that synthesis and by ``rtl`` against the
+patched RTL.
+
+BIST start order
+~~~~~~~~~~~~~~~~
+
 Release 1.3 holds a memory BIST start while a coefficient access is in
 progress (interface specification, Where requests meet). The frozen design
 is release 1.2.1: its RTL, bench and build scripts are unchanged, and ``make
@@ -972,6 +983,108 @@ the edit above before its first run.
      - six nets lose their wires (three new, three that gain or lose a pin),
        and the detailed router may move neighbours while it clears its
        violations; the bound allows about fifteen for each
+
+ABORT, register answer and BIST status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 mends three faults of the top's own logic (interface
+specification, Where requests meet and Effect of each reset alone;
+specification, Crossings): the collector issues no trace read in the cycle
+of an ``ABORT``, the register port's answer registers keep no reset, and the
+memory BIST controller clears ``BUSY`` in ``BIST_IDLE``, a cycle after the
+last flags are written, and the flags in ``BIST_OPEN``, a cycle after
+``BUSY`` is set. The patches are ``eco/abort_read_busy``, applied after
+``eco/bist_start_order``. The slice is release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco-sources-abort_read_busy``
+     - ``build/eco/abort_read_busy``, with the bench runs ``bist_order``,
+       ``drain_abort`` and ``read_reset`` added to ``design.json``
+   * - ``make eco-synth-abort_read_busy``
+     - the patched RTL's own synthesis
+   * - ``make top-abort-read-busy``
+     - the variant ``abort_read_busy1`` (the edit) and the variant
+       ``abort_read_busy`` (release 1.5's top), and its pictures in ``runs``
+   * - ``make top-abort-read-busy-views``
+     - ``build/aclr_engine/views_abort_read_busy``
+
+Release 1.4's top is release 1.3's database read again from its DEF with the
+recovered slice's abstract (Scan chain recovery). On that database the
+detailed router kept 48 to 97 spacing violations round the top's clock cells
+through 64 iterations, so ``flow/scripts/eco_abort_read_busy.tcl`` edits
+release 1.3's database (variant ``bist_start_order``), whose routing is the
+same, and writes the variant ``abort_read_busy1``. ``slice_abstract.tcl``
+then reads that from its DEF with the recovered slice's abstract, as for
+release 1.4, into the variant ``abort_read_busy``, which is streamed with the
+recovered slice's GDS. The functions below are those of the resynthesis, in
+which the BIST state stays one-hot with the same bits (0 ``BIST_IDLE``,
+stored inverted, 1 ``BIST_GUARD``, 2 ``BIST_OPEN``, 3 ``BIST_COLLECT``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+   * - no trace read in the cycle of an ``ABORT``
+     - ``eco_abort_read_block`` (``sg13g2_or2_1``) between the read decode
+       ``u_collector/_1378_`` and the buffer in front of ``issue``, with the
+       abort command as its second input
+   * - answer registers without reset
+     - ``eco_answer_tie_0`` to ``_31`` and ``eco_answer_tie_err``
+       (``sg13g2_tiehi``), one beside each flop, on its ``RESET_B``; a
+       buffer of the reset tree that fed only answer flops
+       (``u_reg_port/fanout1366``) is left unread and removed
+   * - ``BUSY`` taken and cleared in ``BIST_IDLE``
+     - the nand2 on ``BUSY`` (``u_mbist_ctrl/_265_``) reads "not idle" and the
+       start's nand3 (``_267_``) reads idle in place of "neither ``BIST_OPEN``
+       nor ``BIST_GUARD``", which gives ``busy = idle ? start : busy``; the
+       clear decode ``_264_`` and that state decode ``_247_`` are left unread
+       and removed
+   * - flags cleared in ``BIST_OPEN``
+     - the flags' clock gate enable ``_248_`` reads ``BIST_GUARD`` and "not
+       idle" (open outside ``BIST_IDLE`` and ``BIST_GUARD``); the flags' data
+       gates read ``eco_bist_not_open`` (``sg13g2_inv_1``) in place of "not
+       idle", through the two buffers that fed only them and
+       ``eco_bist_not_open_0`` and ``_1`` (``sg13g2_buf_2``) for the rest
+
+The script checks each frozen cell's function and connections first, so a
+database that differs stops it. The cells are placed and routed as in the
+BIST start order ECO. The antenna check found one net over its ratio after
+the first route, and the loop removes the fill before ``repair_antennas``
+places its four diodes. ``signoff/aclr_engine_abort_read_busy.toml`` has the
+top's limits and common settings, its slice is release 1.4's, and
+``[frozen]`` starts from release 1.4's top with the three removed cells
+under ``except``. The goals were set from the edit after a trial run of the
+``frozen`` check, before the first whole sign-off, and ``cells_removed``
+was raised from 2 to 3 when the own flat timing found the reset buffer
+driving a net with no load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 39
+     - the or2, 33 tie cells, the inverter and at most four buffers for the
+       32 flag gates at eight each; the check counted neither the antenna
+       diodes nor the fill in the trial
+   * - ``cells_removed``
+     - 3
+     - the two decodes and the reset buffer left unread
+   * - ``cells_resized``, ``cells_moved``
+     - 0
+     - every frozen cell is locked
+   * - ``nets_rerouted``
+     - 200
+     - 62 nets lose their wires (message FLW 966); the detailed router's
+       first pass leaves 107 violations, each of which may move a neighbour,
+       and the antenna round reroutes about thirty more
 
 Slice views
 -----------

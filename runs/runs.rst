@@ -679,3 +679,39 @@ wires.
      - 0
      - slice 52,674 cells, 774,540 um2 (51.31%), 3 shift-path hold buffers
      - ``release_1_4.rst``
+   * - 60
+     - both
+     - release 1.4's layouts again from ``fcfd11c`` (the targets of ``make
+       signoff`` without its sign-off runs), 8 threads, 1 h 35 min; the
+       recovered slice's sign-off passed, ``record`` among its 31 checks
+     - slice +0.297 (sign-off)
+     -
+     - slice +0.054 (sign-off)
+     - 0
+     - 0
+     - slice 52,674 cells, 774,540 um2 (51.31%)
+     - ``release_1_5.rst``
+   * - 61
+     - aclr_engine
+     - release 1.5's ECO on release 1.4's top read from DEF: the detailed
+       router kept 48 to 97 violations round the top's clock cells (64
+       iterations), then the antenna diodes found no site (``DPL-0036``)
+     -
+     -
+     -
+     - 0
+     - 48 to 97
+     -
+     - ``release_1_5.rst``
+   * - 62
+     - aclr_engine
+     - release 1.5: the ECO on release 1.3's database, read again with the
+       recovered slice's abstract; SIGNOFF PASS (31 checks), own checks,
+       planted faults, acceptance, power and drop
+     - top +0.122 (sign-off)
+     -
+     - top +0.080 (sign-off)
+     - 0
+     - 0
+     - top 151,190 um2 of cells
+     - ``release_1_5.rst``

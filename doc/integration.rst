@@ -11,9 +11,10 @@ every rule that software must follow are in the interface specification.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of each level from its layout after the
-closure ECO (flow variant ``eco``), the top's in ``build/handoff/aclr_engine``
-and the slice's in ``build/handoff/aclr_slice``. The top's netlist
+``make handoff`` collects the views of each level from its released layout
+(the slice's flow variant ``scan_order`` and the top's ``abort_read_busy``),
+the top's in ``build/handoff/aclr_engine`` and the slice's in
+``build/handoff/aclr_slice``. The top's netlist
 instantiates ``aclr_slice`` four times, so a netlist simulation or a flat
 timing run needs the slice's views as well.
 
@@ -36,6 +37,8 @@ timing run needs the slice's views as well.
        ``LEVEL_fast_1p32V_m40C.spef``, sign-off's own extraction of the layout
    * - Constraints by mode
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``
+   * - Scan chain order
+     - ``LEVEL_scan_order.csv`` (chain, position, flop, clock edge)
 
 Each timing view is written in a session of its own with one corner loaded,
 because a session with several corners gives the fast view the slow corner's

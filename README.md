@@ -225,7 +225,7 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 | `make slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice's later stages; `slice-eco` is the closure ECO on the routed layout, in two rounds on sign-off's extraction (flow variants `eco1` and `eco`), from which the views are written |
 | `make top-synth` to `top-final`, `top-eco`, `top-views` | one stage of the top, in the same order |
 | `make eco-sources-NAME`, `eco-synth-NAME` | the copy of `rtl` and `tb` under `build/eco/NAME` with the patches of every functional ECO up to `NAME` (`bist_start_order`, then `abort_read_busy`), and its synthesis for equivalence; `eco-sources` and `eco-synth` make both |
-| `make top-functional`, `top-functional-views` | release 1.3's functional ECO on the frozen top's routed layout (flow variant `eco`), written as the flow variant `bist_start_order`, and that top's views; `make signoff` no longer builds those views, which this commit still makes |
+| `make top-functional`, `top-functional-views` | release 1.3's functional ECO on the frozen top's routed layout (flow variant `eco`), written as the flow variant `bist_start_order`, and that top's views; `make signoff` built those views up to `351997a` (run 59) and no longer does, and the target still makes them |
 | `make top-abort-read-busy`, `top-abort-read-busy-views` | release 1.5's functional ECO on release 1.3's top database (flow variant `abort_read_busy1`), read again with the recovered slice's abstract as the top variant `abort_read_busy`, and its views |
 | `make slice-scan-order`, `slice-scan-order-views`, `top-scan-order` | release 1.4's scan chain recovery on the slice's closure ECO layout in two rounds (flow variants `scan_order1` and `scan_order`) and its views, then release 1.3's top database read again with the recovered slice's LEF and streamed with its GDS (top variant `scan_order`) |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics, the constraints of each mode and the scan chain order for release 1.5's slice and top, in `build/handoff/` |

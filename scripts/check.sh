@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The checks that run at every landing: model, bench, coverage and mutants at
-# both levels, the bench of the functional ECO's patched copy, and the flow
+# both levels, the bench of the functional ECO's patched copy, the GDS
+# antenna check on its planted fault, and the flow
 # through the slice's placement and the top's floorplan, each with its
 # floorplan check, and the early sign-off of both levels. Prints one line per
 # check and a closing count, and exits 1 if any check failed.
@@ -67,6 +68,13 @@ if run eco_sources make eco-sources-abort_read_busy && [ "$(cat $logs/eco_source
   run eco_function signoff run signoff/aclr_engine_abort_read_busy.toml --only lock,design,bench -j 7 \
     --out build/signoff/check_engine_eco
 fi
+
+# GDS antenna check on its planted fault
+# The fault GDS holds one bare long wire on a gate and one with a diode, so
+# the check must flag exactly one net.
+run antenna_fault_write klayout -b -r scripts/antenna_fault.py -rd out="$logs/antenna_fault.gds"
+run_fault antenna_fault "MISS antenna_fault.antenna_gds: 1 net at" env PENDING=/dev/null \
+  python3 scripts/antenna_gds.py antenna_fault "$logs/antenna_fault.gds" antenna_fault "$logs/antenna_fault" 2
 
 # flow through the slice's placement
 if run slice_place make slice-place NUM_CORES=12 && [ "$(cat $logs/slice_place.verdict)" = pass ]; then

@@ -57,9 +57,10 @@ slow_spef = $(subst CORNER,slow_1p08V_125C,$(1))
 
 .PHONY: own-checks scan-sim four-state flat-timing level-figures power-ratios gated-flops floorplan \
 	fault-scan-sim fault-four-state fault-flat-timing fault-level-figures fault-power-ratios fault-gated-flops \
-	fault-tap-release fault-floorplan
+	fault-tap-release fault-floorplan antenna-gds fault-antenna-gds
 
-own-checks: scan-sim hold-buffers four-state flat-timing level-figures power-ratios gated-flops floorplan
+own-checks: scan-sim hold-buffers four-state flat-timing level-figures power-ratios gated-flops floorplan \
+	antenna-gds
 
 # netlists from the databases
 view_liberty := $(check_libs)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(check_srams),$(check_libs)/$(sram)_typ_1p20V_25C.lib)
@@ -152,11 +153,21 @@ floorplan:
 	$(call floorplan_check,aclr_engine,$(ENGINE_ODB)) || status=1; \
 	exit $$status
 
+# GDS antennas
+# The kit's deck, made stricter, on the routed slice's GDS, which holds the
+# SRAMs' own metal and gates. The top's GDS is the slice's four times over
+# with the top's own nets, whose slice-edge diodes are placed by the flow.
+slice_gds := build/aclr_slice/results/ihp-sg13g2/aclr_slice/$(SLICE_VARIANT)/6_final.gds
+antenna_gds = python3 -u scripts/antenna_gds.py $(1) $(2) $(3) $(own_work)/antenna_$(1) $(OWN_THREADS)
+
+antenna-gds:
+	$(call antenna_gds,$(SLICE_SIGNOFF),$(slice_gds),aclr_slice)
+
 # planted faults
 # The pending list is left out, so a planted fault always prints MISS.
 own_faults := $(own_views)/faults
 fault-scan-sim fault-four-state fault-flat-timing fault-level-figures fault-power-ratios fault-gated-flops \
-	fault-floorplan: export PENDING = /dev/null
+	fault-floorplan fault-antenna-gds: export PENDING = /dev/null
 
 fault-scan-sim: $(own_netlists) $(scan_orders)
 	mkdir -p $(own_faults)
@@ -266,3 +277,12 @@ fault-tap-release:
 	$(tap_fault)/obj/bench +test=resets +period_ns=7.14 | tee $(tap_fault)/resets.log
 	grep -Eq "^BENCH FAIL TAP release: jtag_tdo is 1 .* ahead of the first rising (jtag_tck )?edge" $(tap_fault)/resets.log
 	! grep -q "^BENCH PASS" $(tap_fault)/resets.log
+
+# One bare long wire on a gate and one joined to a diode on Metal2: the check
+# must flag the first net alone.
+fault-antenna-gds:
+	mkdir -p $(own_faults)
+	klayout -b -r scripts/antenna_fault.py -rd out=$(own_faults)/antenna_fault.gds
+	$(call antenna_gds,antenna_fault,$(own_faults)/antenna_fault.gds,antenna_fault) >$(own_faults)/antenna.log; \
+		status=$$?; cat $(own_faults)/antenna.log; test $$status -ne 0
+	grep -q "^MISS antenna_fault.antenna_gds: 1 net at" $(own_faults)/antenna.log

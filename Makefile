@@ -24,6 +24,13 @@ picture = LAYOUT_ODB=$(build)/$(1)/results/ihp-sg13g2/$(1)/$(or $(4),base)/$(2).
 	LAYOUT_IMAGE=$(CURDIR)/runs/$(1)_$(3).png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui $(CURDIR)/flow/scripts/save_layout.tcl
 
+# timing views, one corner a session, since with several corners loaded the
+# fast view gets the slow corner's clock-to-output
+level_views = for corner in slow fast typ; do \
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(2) VIEWS_SDC=$(CURDIR)/constraints/$(3)_views.sdc || exit 1 ; \
+	done
+
 # The route report and its excerpts in runs.
 route_report = $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_report.tcl RUN_LOG_NAME_STEM=6_9_report && \
 	for report in summary paths skew; do \
@@ -130,11 +137,7 @@ slice-eco: platform
 	LAYOUT_ROUTED=1 $(call picture,aclr_slice,6_final,route,eco)
 
 slice-views: platform
-	for corner in slow fast typ; do \
-		$(slice) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-			CORNERS=$$corner VIEWS_DIR=$(SLICE_VIEWS) \
-			VIEWS_SDC=$(CURDIR)/constraints/aclr_slice_views.sdc || exit 1 ; \
-	done
+	$(call level_views,$(slice) FLOW_VARIANT=eco,$(SLICE_VIEWS),aclr_slice)
 
 # top
 top-synth: platform
@@ -173,11 +176,7 @@ top-eco: platform
 		$(call picture,aclr_engine,6_final,route,eco)
 
 top-views: platform
-	for corner in slow fast typ; do \
-		$(top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-			CORNERS=$$corner VIEWS_DIR=$(build)/aclr_engine/views \
-			VIEWS_SDC=$(CURDIR)/constraints/aclr_engine_views.sdc || exit 1 ; \
-	done
+	$(call level_views,$(top) FLOW_VARIANT=eco,$(build)/aclr_engine/views,aclr_engine)
 
 # functional ECOs
 # Release 1.3 holds the memory BIST start while a coefficient access is in
@@ -231,11 +230,7 @@ top-functional: platform
 		$(call picture,aclr_engine,6_final,$(eco_name),$(eco_name))
 
 top-functional-views: platform
-	for corner in slow fast typ; do \
-		$(top) FLOW_VARIANT=$(eco_name) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
-			RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner VIEWS_DIR=$(build)/aclr_engine/views_$(eco_name) \
-			VIEWS_SDC=$(CURDIR)/constraints/aclr_engine_views.sdc || exit 1 ; \
-	done
+	$(call level_views,$(top) FLOW_VARIANT=$(eco_name),$(build)/aclr_engine/views_$(eco_name),aclr_engine)
 
 # scan chain recovery
 # Release 1.4 re-stitches the slice's chains along its clock tree on the
@@ -262,6 +257,18 @@ slice-scan-order: platform
 	$(call scan_round,scan_order1,hold,aclr_slice_scan_order1_input,$(slice_scan_order))
 	$(slice) FLOW_VARIANT=scan_order do-6_report do-gds
 	LAYOUT_ROUTED=1 $(call picture,aclr_slice,6_final,scan_order,scan_order)
+
+# A routed top read again from its DEF (in FROM) with another slice's
+# abstract, taking the core area from FROM's database, and streamed with
+# that slice's GDS, into the top's flow variant VARIANT.
+# $(call reread_top,VARIANT,FROM,SLICE_VIEWS=... ADDITIONAL_GDS=...)
+reread_top = rm -rf $(top_results)/$(1) && \
+	mkdir -p $(top_results)/$(1) $(build)/aclr_engine/logs/ihp-sg13g2/aclr_engine/$(1) && \
+	(cd $(2) && cp 6_final.def 6_final.v 6_final.sdc 6_final.spef $(top_results)/$(1)/) && \
+	$(top) FLOW_VARIANT=$(1) $(3) run RELEASED_ODB=$(2)/6_final.odb \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl RUN_LOG_NAME_STEM=6_slice_abstract && \
+	$(top) FLOW_VARIANT=$(1) $(3) do-gds
+top_results := $(build)/aclr_engine/results/ihp-sg13g2/aclr_engine
 
 # The top of release 1.4 is release 1.3's database with the recovered
 # slice's abstract, whose obstructions reach 0.145 um further west, streamed
@@ -294,20 +301,12 @@ top-abort-read-busy: platform
 	$(top) FLOW_VARIANT=$(eco_name) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_abort_read_busy.tcl \
 		RUN_LOG_NAME_STEM=6_eco_abort_read_busy ECO_RESULTS=$(top_release)1
 	$(top) FLOW_VARIANT=abort_read_busy1 do-6_report
-	mkdir -p $(top_release) $(build)/aclr_engine/logs/ihp-sg13g2/aclr_engine/abort_read_busy
-	cd $(top_release)1 && cp 6_final.def 6_final.v 6_final.sdc 6_final.spef $(top_release)/
-	$(top) FLOW_VARIANT=abort_read_busy $(release_slice) run RELEASED_ODB=$(top_release)1/6_final.odb \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_abstract.tcl RUN_LOG_NAME_STEM=6_slice_abstract
-	$(top) FLOW_VARIANT=abort_read_busy $(release_slice) do-gds
+	$(call reread_top,abort_read_busy,$(top_release)1,$(release_slice))
 	LAYOUT_ROUTED=1 LAYOUT_STRIP_IMAGE=$(CURDIR)/runs/aclr_engine_abort_read_busy_strip.png \
 		$(call picture,aclr_engine,6_final,abort_read_busy,abort_read_busy)
 
 top-abort-read-busy-views: platform
-	for corner in slow fast typ; do \
-		$(top) FLOW_VARIANT=abort_read_busy $(release_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
-			RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner VIEWS_DIR=$(build)/aclr_engine/views_abort_read_busy \
-			VIEWS_SDC=$(CURDIR)/constraints/aclr_engine_views.sdc || exit 1 ; \
-	done
+	$(call level_views,$(top) FLOW_VARIANT=abort_read_busy $(release_slice),$(build)/aclr_engine/views_abort_read_busy,aclr_engine)
 
 # The removed hold buffers stand under except in the recovery's frozen check.
 # The list is written from the first round's, and committed.
@@ -317,22 +316,47 @@ scan-order-except:
 		signoff/aclr_slice_scan_order.toml "make scan-order-except"
 
 slice-scan-order-views: platform
-	for corner in slow fast typ; do \
-		$(slice) FLOW_VARIANT=scan_order run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
-			RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner VIEWS_DIR=$(build)/aclr_slice/views_scan_order \
-			VIEWS_SDC=$(CURDIR)/constraints/aclr_slice_views.sdc || exit 1 ; \
-	done
+	$(call level_views,$(slice) FLOW_VARIANT=scan_order,$(build)/aclr_slice/views_scan_order,aclr_slice)
+
+# SRAM input diodes
+# Release 1.6 puts an antenna diode beside every SRAM input of the recovered
+# slice, whose GDS broke the antenna rule on a net that ends in a macro, and
+# routes the touched nets again (flow variant sram_antenna). The reach bound
+# is derived in the implementation manual (SRAM input diodes).
+slice_release := $(build)/aclr_slice/results/ihp-sg13g2/aclr_slice/sram_antenna
+
+.PHONY: slice-sram-antenna slice-sram-antenna-views top-sram-antenna top-sram-antenna-views
+slice-sram-antenna: platform
+	rm -rf $(slice_release)
+	$(slice) FLOW_VARIANT=scan_order run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_sram_antenna.tcl \
+		RUN_LOG_NAME_STEM=6_eco_sram_antenna ECO_RESULTS=$(slice_release) ECO_DIODE_REACH=12
+	$(slice) FLOW_VARIANT=sram_antenna do-6_report do-gds
+	LAYOUT_ROUTED=1 $(call picture,aclr_slice,6_final,sram_antenna,sram_antenna)
+
+slice-sram-antenna-views: platform
+	$(call level_views,$(slice) FLOW_VARIANT=sram_antenna,$(build)/aclr_slice/views_sram_antenna,aclr_slice)
+
+# Release 1.6's top is release 1.5's, read again from the same DEF with the
+# new slice's abstract and streamed with its GDS (flow variant sram_antenna).
+release_1_6_slice = SLICE_VIEWS=$(build)/aclr_slice/views_sram_antenna ADDITIONAL_GDS=$(slice_release)/6_final.gds
+
+top-sram-antenna: platform
+	$(call reread_top,sram_antenna,$(top_release)1,$(release_1_6_slice))
+	LAYOUT_ROUTED=1 LAYOUT_STRIP_IMAGE=$(CURDIR)/runs/aclr_engine_sram_antenna_strip.png \
+		$(call picture,aclr_engine,6_final,sram_antenna,sram_antenna)
+
+top-sram-antenna-views: platform
+	$(call level_views,$(top) FLOW_VARIANT=sram_antenna $(release_1_6_slice),$(build)/aclr_engine/views_sram_antenna,aclr_engine)
 
 # hand-off views
 # GDS, abstract LEF, Liberty at three corners, netlist, parasitics at three
 # corners, the constraints of each mode and the scan chain order (chain,
 # position, flop, clock edge, written from the routed database), for release
-# 1.5: the slice after its scan chain recovery and the top after the
-# functional ECO abort_read_busy. The parasitics are sign-off's own
-# extraction.
+# 1.6: the slice with its SRAM input diodes and the top read again with it.
+# The parasitics are sign-off's own extraction.
 handoff_dir := $(build)/handoff
-handoff_levels := aclr_slice:scan_order:views_scan_order:aclr_slice_scan_order \
-	aclr_engine:abort_read_busy:views_abort_read_busy:aclr_engine_abort_read_busy
+handoff_levels := aclr_slice:sram_antenna:views_sram_antenna:aclr_slice_sram_antenna \
+	aclr_engine:sram_antenna:views_sram_antenna:aclr_engine_sram_antenna
 handoff:
 	rm -rf $(handoff_dir)
 	set -e; for entry in $(handoff_levels); do \

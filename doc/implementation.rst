@@ -1591,3 +1591,39 @@ The hold buffers are counted from each database by
 written from its routed database by ``scripts/scan_order.tcl`` (chain,
 position, flop, clock edge) into the hand-off, and the own scan simulation
 checks every flop's position in that order at both levels.
+
+SRAM input diodes
+-----------------
+
+The SRAM's LEF gives each input the gate area behind it and the metal of its
+own wire inside the macro (``ANTENNAPARTIALMETALAREA``), up to 17.03 um2 of
+Metal2 on 0.201 um2 of gate (``A_ADDR[3]`` of the dual-port macro), a ratio
+of 84.8, or 42% of the kit's cumulative limit of 200. The flow's antenna
+check and repair do not count that metal, so a route into an SRAM input can
+break the rule in the GDS while ``check_antennas`` and sign-off's antenna
+check find nothing. Release 1.6 therefore puts an ``sg13g2_antennanp``
+beside every SRAM input of the recovered slice. It is an ECO on release
+1.5's routed slice (variant ``scan_order``) by
+``flow/scripts/eco_sram_antenna.tcl``, which writes the flow variant
+``sram_antenna``:
+
+#. remove the fill and the keep-outs on the macros' pin sides, and start
+   incremental global routing
+#. create one diode for each SRAM input pin with a signal net, in order of
+   macro and pin name, in the row next to the macro's edge under the pin,
+   and connect it to the pin's net
+#. legalise with every released cell locked, which spreads the diodes over
+   the three rows of the former keep-out
+#. remove the wires of every net that gained a diode, route incrementally,
+   repair antennas, fill and connect the supplies
+
+The GDS check counts a layer's metal only where no diode or driver joins the
+net up to that layer. A diode a few rows from its pin is joined to it on
+Metal2, so the net is protected on every layer above Metal1 whatever route
+the rest of it takes. In a trial on the slice's base layout the diodes stood
+up to 46.7 um from their pins, outside the keep-outs, and two nets at the
+address pins of a dual-port macro still read 254 at Metal3, with no diode
+or driver joined to them below Metal4. The keep-outs only served placement,
+and their rows hold no other cell. The script stops
+if a diode ends farther than ``ECO_DIODE_REACH`` from its pin (12 um, the
+depth of a keep-out, message FLW 1032).

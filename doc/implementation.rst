@@ -1627,3 +1627,35 @@ or driver joined to them below Metal4. The keep-outs only served placement,
 and their rows hold no other cell. The script stops
 if a diode ends farther than ``ECO_DIODE_REACH`` from its pin (12 um, the
 depth of a keep-out, message FLW 1032).
+
+The diodes move no value of the slice's timing views by more than 3.1 ps, and
+the slice's abstract LEF is unchanged, so the top of release 1.6 is release
+1.5's database read again from its DEF with the new slice's LEF and
+streamed with its GDS (``make top-sram-antenna``), as release 1.4's was.
+``signoff/aclr_slice_sram_antenna.toml`` and
+``signoff/aclr_engine_sram_antenna.toml`` sign off the two levels. The
+slice's ``[frozen]`` table starts from release 1.5's slice and keeps ports,
+logic, pins, pin order, outline, clock tree and placement, and the top's
+starts from release 1.5's top and keeps everything, with goals of no added,
+removed, resized or moved cell and no rerouted net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 0
+     - the ECO adds only antenna diodes, which the frozen check does not
+       count; the first bound, 1,020 (988 diodes and up to 32 from the
+       repair rounds), was set before the run, which read 0
+   * - ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - every released cell is locked
+   * - ``nets_rerouted``
+     - 1,400
+     - at most 988 nets end on SRAM inputs (787 after the flow's tie
+       repair, message FLW 966), and the detailed router moves neighbours
+       while it clears its violations (18% more in the recovery's plan),
+       with room for the repair rounds

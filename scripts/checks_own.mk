@@ -154,14 +154,19 @@ floorplan:
 	exit $$status
 
 # GDS antennas
-# The kit's deck, made stricter, on the routed slice's GDS, which holds the
-# SRAMs' own metal and gates. The top's GDS is the slice's four times over
-# with the top's own nets, whose slice-edge diodes are placed by the flow.
+# The kit's deck, made stricter, on each level's routed GDS, which holds the
+# SRAMs' own metal and gates. Both levels run side by side, about half an
+# hour each.
 slice_gds := build/aclr_slice/results/ihp-sg13g2/aclr_slice/$(SLICE_VARIANT)/6_final.gds
+engine_gds := build/aclr_engine/results/ihp-sg13g2/aclr_engine/$(ENGINE_VARIANT)/6_final.gds
 antenna_gds = python3 -u scripts/antenna_gds.py $(1) $(2) $(3) $(own_work)/antenna_$(1) $(OWN_THREADS)
 
 antenna-gds:
-	$(call antenna_gds,$(SLICE_SIGNOFF),$(slice_gds),aclr_slice)
+	mkdir -p $(own_work)
+	$(call antenna_gds,$(SLICE_SIGNOFF),$(slice_gds),aclr_slice) > $(own_work)/antenna_slice.log 2>&1 & slice=$$!; \
+	$(call antenna_gds,$(ENGINE_SIGNOFF),$(engine_gds),aclr_engine) > $(own_work)/antenna_engine.log 2>&1 & engine=$$!; \
+	status=0; wait $$slice || status=1; wait $$engine || status=1; \
+	cat $(own_work)/antenna_slice.log $(own_work)/antenna_engine.log; exit $$status
 
 # planted faults
 # The pending list is left out, so a planted fault always prints MISS.

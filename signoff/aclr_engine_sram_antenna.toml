@@ -24,9 +24,12 @@ synth = "build/eco/abort_read_busy/synth/results/ihp-sg13g2/aclr_engine/base/1_s
 odb = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/$variant/$stage.odb"
 gds = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/$variant/6_final.gds"
 
-# the top's layout is release 1.5's, unchanged
+# the top's layout is release 1.5's, unchanged; the start is release 1.5's
+# database as its ECO wrote it (variant abort_read_busy1), since the
+# variant abort_read_busy, read from the same DEF with the same slice
+# abstract, equals the final layout
 [frozen]
-start = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/abort_read_busy/6_final.odb"
+start = "build/aclr_engine/results/ihp-sg13g2/aclr_engine/abort_read_busy1/6_final.odb"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.6 changes only the slice, inside its outline; the top's netlist, placement, clock tree and pins stay as in release 1.5"
 

@@ -1635,9 +1635,13 @@ streamed with its GDS (``make top-sram-antenna``), as release 1.4's was.
 ``signoff/aclr_slice_sram_antenna.toml`` and
 ``signoff/aclr_engine_sram_antenna.toml`` sign off the two levels. The
 slice's ``[frozen]`` table starts from release 1.5's slice and keeps ports,
-logic, pins, pin order, outline, clock tree and placement, and the top's
-starts from release 1.5's top and keeps everything, with goals of no added,
-removed, resized or moved cell and no rerouted net.
+logic, pins, pin order, outline, clock tree and placement. The top's starts
+from release 1.5's database as its ECO wrote it (variant
+``abort_read_busy1``), because the variant ``abort_read_busy`` equals the
+final layout byte for byte and sign-off takes no start that is the final
+layout itself; it keeps ports, netlist, pins, pin order, outline, clock tree
+and placement, with goals of no added, removed, resized or moved cell and no
+rerouted net.
 
 .. list-table::
    :header-rows: 1

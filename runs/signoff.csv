@@ -59,6 +59,21 @@ aclr_engine_scan_order,setup_slack_ns,0.102313
 aclr_engine_scan_order,synth_cells,3499
 aclr_engine_scan_order,timed_endpoints,10170
 aclr_engine_scan_order,wire_length_um,2.18793e+06
+aclr_engine_sram_antenna,bench_filtered_samples_per_kcycle,500
+aclr_engine_sram_antenna,cell_area_um2,151192
+aclr_engine_sram_antenna,core_area_um2,9.69002e+06
+aclr_engine_sram_antenna,die_area_um2,9.84096e+06
+aclr_engine_sram_antenna,excepted_endpoints,1866
+aclr_engine_sram_antenna,exceptions,44
+aclr_engine_sram_antenna,hold_slack_ns,0.079875
+aclr_engine_sram_antenna,max_delays_ns,67.14
+aclr_engine_sram_antenna,multicycles,3
+aclr_engine_sram_antenna,period_ns,7.14
+aclr_engine_sram_antenna,power_mw,208.203
+aclr_engine_sram_antenna,setup_slack_ns,0.122283
+aclr_engine_sram_antenna,synth_cells,3473
+aclr_engine_sram_antenna,timed_endpoints,10071
+aclr_engine_sram_antenna,wire_length_um,2.18804e+06
 aclr_slice,bench_filtered_samples_per_kcycle,500
 aclr_slice,cell_area_um2,776563
 aclr_slice,core_area_um2,2.12129e+06
@@ -85,3 +100,16 @@ aclr_slice_scan_order,setup_slack_ns,0.29727
 aclr_slice_scan_order,synth_cells,40274
 aclr_slice_scan_order,timed_endpoints,33237
 aclr_slice_scan_order,wire_length_um,1.95967e+06
+aclr_slice_sram_antenna,bench_filtered_samples_per_kcycle,500
+aclr_slice_sram_antenna,cell_area_um2,779918
+aclr_slice_sram_antenna,core_area_um2,2.12129e+06
+aclr_slice_sram_antenna,die_area_um2,2.13888e+06
+aclr_slice_sram_antenna,excepted_endpoints,0
+aclr_slice_sram_antenna,exceptions,6
+aclr_slice_sram_antenna,hold_slack_ns,0.047668
+aclr_slice_sram_antenna,period_ns,7.14
+aclr_slice_sram_antenna,power_mw,50.2099
+aclr_slice_sram_antenna,setup_slack_ns,0.298202
+aclr_slice_sram_antenna,synth_cells,40274
+aclr_slice_sram_antenna,timed_endpoints,33237
+aclr_slice_sram_antenna,wire_length_um,1.95984e+06

@@ -31,8 +31,29 @@ Releases, each with its commit (a clone carries no tags):
 | 1.3 | `v1.3` | `1c003bd` (flow; the tag is on the records commit that follows it) | `runs/release_1_3.rst`, run 56 of `1c003bd`; `runs/bist_start_order_eco.rst` |
 | 1.4 | `v1.4` | `351997a` (flow; the tag is on the records commit that follows it) | `runs/release_1_4.rst`, run 59 of `351997a`; `runs/scan_chain_recovery.rst` |
 | 1.5 | `v1.5` | `2376e45` (flow; the tag is on the records commit that follows it) | `runs/release_1_5.rst`, runs 60 to 62 |
+| 1.6 | `v1.6` | `cd71164` (flow; the tag is on the records commit that follows it) | `runs/release_1_6.rst`, run 63 |
 
-Release 1.5 (tag `v1.5`) is the hand-off: release 1.4's slice and release
+Release 1.6 (tag `v1.6`) is the hand-off: release 1.5 with an antenna diode
+beside every SRAM input of the slice (implementation manual, SRAM input
+diodes). The GDS of the slice of releases 1.2.1 to 1.5 (variants `eco` and
+`scan_order`) breaks the kit's antenna rule on two nets into the
+coefficient macro (247.0 and 218.6 against 200), because the
+macro's own wire on an input, up to 42% of the limit, counts in the GDS and
+neither the flow's antenna repair nor sign-off's antenna check counts it.
+The project's new own check `antenna-gds` runs the kit's antenna deck with a
+layer's metal counted wherever no diode or driver joins the net up to that
+layer, on the slice's GDS with the macros' own metal and gates. The diodes
+are an ECO on release 1.5's routed slice (variant `sram_antenna`): 988
+diodes in the rows of the former pin-side keep-outs, 3.94 um from their pins
+at the median and 8.87 um at the farthest, and 787 nets routed again. On the
+ECO's GDS the check finds no net at or over the limit; on the two earlier
+layouts, which later releases are built on and which stay as released, it
+finds the two nets, and `signoff/pending` lists them. The
+top is release 1.5's, read again from its DEF with the new slice's
+abstract, which equals release 1.5's, and streamed with the new slice's
+GDS (top variant `sram_antenna`).
+
+Release 1.5 (tag `v1.5`) is release 1.4's slice and release
 1.4's top after a functional ECO that mends three faults of the top's own
 logic (implementation manual, Functional ECO). An `ABORT` that met a
 collector read during a drain let a misframed beat through or hung the
@@ -145,20 +166,19 @@ that layout. Release 1.1 (run 42) and release 1.0 are kept as history; run
 48, the first clean run of the trees, failed the top on one pin 0.2 fF over
 its load limit, which the ECO's load margin in `a381e2b` closed.
 
-The table gives run 62's figures for release 1.5's top and the recovered
-slice's from run 60 (equal to run 59's); figures not read again in runs 60
-to 62 name their source.
+The table gives run 63's figures for release 1.6; figures not read again
+in run 63 name their source.
 
-| Target | Required | Runs 60 and 62 | Source |
+| Target | Required | Run 63 | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice +0.297 ns; top +0.122 ns | sign-off |
-| Hold, every corner | slack >= 0 | slice +0.054 ns; top +0.080 ns | sign-off |
-| Port skew at the clock port | slice 0.5 ns, top 0.5 ns (`clk`) | slice 0.051 ns (run 59); top 0.069 ns (slow) | sign-off |
-| Clock-pin slew | <= 150 ps | slice 74 ps (run 59); top 56 ps | sign-off |
+| Core clock, slow corner, OCV, setup | slack >= 0 at 7.14 ns | slice +0.298 ns; top +0.122 ns | sign-off |
+| Hold, every corner | slack >= 0 | slice +0.048 ns; top +0.080 ns | sign-off |
+| Port skew at the clock port | slice 0.5 ns, top 0.5 ns (`clk`) | slice 0.051 ns (run 59); top 0.069 ns (slow, run 62) | sign-off |
+| Clock-pin slew | <= 150 ps | slice 74 ps (run 59); top 56 ps (run 62) | sign-off |
 | Clock skew at the registers | <= 0.2 ns | slice 0.190 ns over 4,883 flops; top `clk` 0.171 ns, `reg_clk` 0.048 ns, `jtag_tck` 0.118 ns | own level figures |
-| Slice clock offsets (flat) | <= 0.2 ns | +0.059, +0.079, +0.090, +0.077 ns | own flat timing |
-| Flat timing, both netlists | slack >= 0 | setup +0.124 ns (slow), hold +0.054 ns (fast) | own flat timing |
-| Slice outline | 1.5:1 at 53% | 1,188.96 x 1,784.16 um core (1.501); 51.3% routed (the project's check allows 51 to 55%) | own level figures |
+| Slice clock offsets (flat) | <= 0.2 ns | +0.059, +0.079, +0.089, +0.077 ns | own flat timing |
+| Flat timing, both netlists | slack >= 0 | setup +0.122 ns (slow), hold +0.054 ns (fast) | own flat timing |
+| Slice outline | 1.5:1 at 53% | 1,188.96 x 1,784.16 um core (1.501); 51.6% routed with the diodes (the project's check allows 51 to 55%) | own level figures |
 | Channels between slices | <= 30 um | 29.76 um, all three, measured between the slices' outlines | own floorplan check (`scripts/check_floorplan.tcl`) |
 | Top pin edges | samples, trigger, `clk` west; result stream and register port east; test port south | all on their edges | own floorplan check |
 | Filtered samples per kcycle (full load) | >= 499 | 500 | sign-off bench, run `workload` |
@@ -166,15 +186,16 @@ to 62 name their source.
 | Scan | every flop on a chain | 20,529 of 20,529 flops on complete chains, each chain's shift delay equal to its flops and every flop's bit at its position in the hand-off's chain order | own scan simulation |
 | Hold buffers on the slice's shift paths | fewer than 150 (the project's aim) | 3 (release 1.3: 1,087) | own `hold_buffers.tcl` |
 | No SRAM enabled without an access | none | no enable at any of the 48 macro ports in the bench's checked windows (idle, register accesses, after a core reset, between memory BIST runs), on RTL and both levels' netlists | sign-off bench and gatesim |
-| Idle power / full load | <= 15% | 2.2% (5.05 of 224.67 mW of standard cells) | own check |
-| Partial load / full load | <= 40% | 26.7% (59.88 mW) | own check |
-| Full-load power, standard cells, and the clock network's share | none set | 195.28 mW of standard cells (SRAMs left out), clock network 54.52 mW (27.9%), as in release 1.4, against 196.17 and 54.40 mW in release 1.3 and 245.76 and 103.20 mW (42.0%) in release 1.1 | sign-off's power per level, `runs/release_1_5.rst`, `runs/power_recovery.rst` |
-| Static IR drop per level at full load | <= 0.8% each (1.6% together) | slice 0.103% (VDD), 0.091% (VSS) at 50.2 mW; top 0.387% (VDD), 0.376% (VSS) at 208.2 mW with the four slices | sign-off; maps in `runs/` |
+| Idle power / full load | <= 15% | 2.2% (5.05 of 224.67 mW of standard cells, run 62) | own check |
+| Partial load / full load | <= 40% | 26.7% (59.88 mW, run 62) | own check |
+| Full-load power, standard cells, and the clock network's share | none set | 195.28 mW of standard cells (SRAMs left out), clock network 54.52 mW (27.9%), in release 1.5 (run 62) as in release 1.4, against 196.17 and 54.40 mW in release 1.3 and 245.76 and 103.20 mW (42.0%) in release 1.1 | sign-off's power per level, `runs/release_1_5.rst`, `runs/power_recovery.rst` |
+| Static IR drop per level at full load | <= 0.8% each (1.6% together) | slice 0.103% (VDD), 0.091% (VSS) at 50.2 mW; top 0.387% (VDD), 0.376% (VSS) at 208.2 mW with the four slices | sign-off; maps in `runs/` (run 62) |
 | DRC and LVS | clean | clean at both levels (kit decks) | sign-off |
+| Antennas in the GDS, the SRAMs' own metal and gates counted | every ratio under 200 | slice and top: no net at or over 200; releases 1.2.1 to 1.5's slice: 247.0 and 218.6 (`signoff/pending`) | own `antenna-gds` |
 | Slice size | 17,500 cells (estimate) | 38,666 logic cells without buffers and ties (not read again since run 52); planned size corrected | `runs/synthesis.rst` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | slice 26 / 17; top 29 / 20 | sign-off |
 | Coverage (lines / branches) | 90% / 90% | slice 98.3% / 96.7%; top 98.7% / 97.5% | sign-off |
-| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on run 62's routed netlists | `make acceptance` |
+| MBIST and TAP on the final netlist | pass | 14 of 14 acceptance checks on run 62's routed netlists (release 1.5; not run on release 1.6, whose netlists differ from them only by the diodes) | `make acceptance` |
 
 The RTL is frozen at commit `d132869`; the specification (RTL freeze) lists
 the two assertion changes since, with their reasons.
@@ -185,9 +206,12 @@ network from 43,045 to 17,973 um2 (`runs/power_recovery.rst`); the top's
 hold buffers rose from 681 to 777. Of the slice's hold buffers, 1,087 sat on scan shift paths in release 1.3;
 release 1.4 removed all but 3 (`runs/release_1_4.rst`).
 
-Open: release 1.5 has not been built and judged by one whole `make
-signoff` run; its steps ran one by one on run 60's build (above). `make
-power-table` cannot read release 1.4's or release 1.5's top database, which
+Open: releases 1.5 and 1.6 have not been built and judged by one whole
+`make signoff` run; their steps ran one by one on run 60's and run 63's
+builds, and in run 63 the sign-off runs of releases 1.3 to 1.5 were not
+repeated. The GDS of releases 1.2.1 to 1.5's slice keeps its two nets over
+the antenna limit (`signoff/pending`). `make
+power-table` cannot read release 1.4's to release 1.6's top database, which
 `flow/scripts/slice_abstract.tcl` reads from DEF without Liberty, so that
 its masters carry no sequential flag (`runs/release_1_4.rst`, Power); the
 power of release 1.5 comes from sign-off's reports through the table's
@@ -218,7 +242,7 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 
 | Command | Does |
 |---|---|
-| `make check` | the landing checks: model tests and cases, bench, coverage and mutants at both levels, the bench of release 1.5's patched copy, the slice's flow through placement and the top's floorplan, each with the floorplan check and its planted fault, and the early sign-off of both levels |
+| `make check` | the landing checks: model tests and cases, bench, coverage and mutants at both levels, the bench of release 1.5's patched copy, the GDS antenna check on its planted fault, the slice's flow through placement and the top's floorplan, each with the floorplan check and its planted fault, and the early sign-off of both levels |
 | `make place` | synthesis and placement of the slice, its timing views, then the top |
 | `make slice`, `make top` | each level from placement through clock tree, routing, fill, GDS and its timing views |
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-abstract` | one stage of the slice, from the saved database of the stage before |
@@ -228,14 +252,15 @@ design, and OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys (with
 | `make top-functional`, `top-functional-views` | release 1.3's functional ECO on the frozen top's routed layout (flow variant `eco`), written as the flow variant `bist_start_order`, and that top's views; `make signoff` built those views up to `351997a` (run 59) and no longer does, and the target still makes them |
 | `make top-abort-read-busy`, `top-abort-read-busy-views` | release 1.5's functional ECO on release 1.3's top database (flow variant `abort_read_busy1`), read again with the recovered slice's abstract as the top variant `abort_read_busy`, and its views |
 | `make slice-scan-order`, `slice-scan-order-views`, `top-scan-order` | release 1.4's scan chain recovery on the slice's closure ECO layout in two rounds (flow variants `scan_order1` and `scan_order`) and its views, then release 1.3's top database read again with the recovered slice's LEF and streamed with its GDS (top variant `scan_order`) |
-| `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics, the constraints of each mode and the scan chain order for release 1.5's slice and top, in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout to GDS and views, then the functional ECO, the whole sign-off of the slice and the ECO's top with `--record` and of the frozen top without it (so that its record holds the rebuild to release 1.2.1's figures), then the scan chain recovery and the sign-off of the recovered slice and its top with `--record`, then release 1.5's ECO and its sign-off with `--record`, the hand-off views, then the project's own scripts on release 1.5's layouts and their planted faults (not yet run whole in this form); took about five hours for release 1.0, 3 h 31 min for run 41, 2 h 12 min for run 42, 2 h 32 min for run 49, 2 h 25 min for run 52 and 2 h 41 min for run 56 (with the ECO and a third sign-off) and 3 h 16 min for run 59 (with the recovery) on 15-core machines |
-| `make scan-sim`, `four-state`, `flat-timing`, `level-figures`, `power-ratios`, `gated-flops`, `floorplan` | the project's own sign-off scripts, each with a `fault-` target that plants a fault it must catch |
+| `make slice-sram-antenna`, `slice-sram-antenna-views`, `top-sram-antenna`, `top-sram-antenna-views` | release 1.6's SRAM input diodes on release 1.5's slice (flow variant `sram_antenna`) and its views, then release 1.5's top read again with the new slice's abstract and streamed with its GDS (top variant `sram_antenna`), and its views |
+| `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, parasitics, the constraints of each mode and the scan chain order for release 1.6's slice and top, in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout to GDS and views, then the functional ECO, the whole sign-off of the slice and the ECO's top with `--record` and of the frozen top without it (so that its record holds the rebuild to release 1.2.1's figures), then the scan chain recovery and the sign-off of the recovered slice and its top with `--record`, then release 1.5's ECO and its sign-off with `--record`, release 1.6's SRAM input diodes and the sign-off of its slice and top with `--record`, the hand-off views, then the project's own scripts on release 1.6's layouts and their planted faults (not yet run whole in this form); took about five hours for release 1.0, 3 h 31 min for run 41, 2 h 12 min for run 42, 2 h 32 min for run 49, 2 h 25 min for run 52 and 2 h 41 min for run 56 (with the ECO and a third sign-off) and 3 h 16 min for run 59 (with the recovery) on 15-core machines |
+| `make scan-sim`, `four-state`, `flat-timing`, `level-figures`, `power-ratios`, `gated-flops`, `floorplan`, `antenna-gds` | the project's own sign-off scripts, each with a `fault-` target that plants a fault it must catch; `antenna-gds` takes about 23 minutes on the slice's GDS, and `make antenna-gds SLICE_VARIANT=eco SLICE_SIGNOFF=aclr_slice` judges an earlier slice |
 | `make acceptance` | MBIST and TAP acceptance simulation of the routed netlists, with one planted macro fault |
 | `make power-workloads`, `make drop-maps` | sign-off's power and drop for the idle and partial-load runs at both levels, and the drop map of each rail |
 | `make power-table RUN=n` | the run's standard-cell power per workload with the clock network's share, and each level's clock, hold and cell figures, in `runs/power_runn.json` (after `power-workloads`); `python3 scripts/power_table.py render BEFORE AFTER OUT` writes the table |
 | `make cases` | the vector cases from the reference model |
-| `signoff run signoff/aclr_slice.toml` | the slice's sign-off (then `signoff/aclr_engine.toml` for the frozen top, `signoff/aclr_engine_eco.toml` for release 1.3's, `signoff/aclr_slice_scan_order.toml` and `signoff/aclr_engine_scan_order.toml` for release 1.4's levels and `signoff/aclr_engine_abort_read_busy.toml` for release 1.5's top, after `make eco-sources`) |
+| `signoff run signoff/aclr_slice.toml` | the slice's sign-off (then `signoff/aclr_engine.toml` for the frozen top, `signoff/aclr_engine_eco.toml` for release 1.3's, `signoff/aclr_slice_scan_order.toml` and `signoff/aclr_engine_scan_order.toml` for release 1.4's levels, `signoff/aclr_engine_abort_read_busy.toml` for release 1.5's top, and `signoff/aclr_slice_sram_antenna.toml` and `signoff/aclr_engine_sram_antenna.toml` for release 1.6's levels, after `make eco-sources`) |
 
 `make slice top` rebuilds release 1.2.1's layouts, the frozen design, whose
 RTL, bench and build scripts are unchanged; `make eco-synth top-functional
@@ -246,7 +271,11 @@ top-scan-order` then makes release 1.4's slice and top from those, and
 `signoff/aclr_engine_scan_order.toml` judge them. `make
 eco-synth-abort_read_busy top-abort-read-busy top-abort-read-busy-views`
 then makes release 1.5's top, which
-`signoff/aclr_engine_abort_read_busy.toml` judges. `make` runs the
+`signoff/aclr_engine_abort_read_busy.toml` judges, and `make
+slice-sram-antenna slice-sram-antenna-views top-sram-antenna
+top-sram-antenna-views` makes release 1.6's levels, which
+`signoff/aclr_slice_sram_antenna.toml` and
+`signoff/aclr_engine_sram_antenna.toml` judge. `make` runs the
 flow at 8 threads, as the recorded runs did. At 8 threads a
 build of either level repeats exactly (runs 51 to 53), and other thread
 counts were not tried. `build/` holds every result, is not committed, and

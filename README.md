@@ -31,7 +31,7 @@ Releases, each with its commit (a clone carries no tags):
 | 1.3 | `v1.3` | `1c003bd` (flow; the tag is on the records commit that follows it) | `runs/release_1_3.rst`, run 56 of `1c003bd`; `runs/bist_start_order_eco.rst` |
 | 1.4 | `v1.4` | `351997a` (flow; the tag is on the records commit that follows it) | `runs/release_1_4.rst`, run 59 of `351997a`; `runs/scan_chain_recovery.rst` |
 | 1.5 | `v1.5` | `2376e45` (flow; the tag is on the records commit that follows it) | `runs/release_1_5.rst`, runs 60 to 62 |
-| 1.6 | `v1.6` | `cd71164` (flow; the tag is on the records commit that follows it) | `runs/release_1_6.rst`, run 63 |
+| 1.6 | `v1.6` | `64a265c` (flow; the tag is on the records commit that follows it) | `runs/release_1_6.rst`, run 63 |
 
 Release 1.6 (tag `v1.6`) is the hand-off: release 1.5 with an antenna diode
 beside every SRAM input of the slice (implementation manual, SRAM input
@@ -51,7 +51,12 @@ layouts, which later releases are built on and which stay as released, it
 finds the two nets, and `signoff/pending` lists them. The
 top is release 1.5's, read again from its DEF with the new slice's
 abstract, which equals release 1.5's, and streamed with the new slice's
-GDS (top variant `sram_antenna`).
+GDS (top variant `sram_antenna`). Run 63, on a rebuild of releases 1.3 to
+1.5 from this tree, signed off the new slice (30 checks) and its top (31)
+with SIGNOFF PASS, and the own checks that had ended when the records were
+written passed (`runs/release_1_6.rst`). `signoff run --release`,
+acceptance, the power and drop of each workload and the hand-off were not
+run for release 1.6.
 
 Release 1.5 (tag `v1.5`) is release 1.4's slice and release
 1.4's top after a functional ECO that mends three faults of the top's own
@@ -166,8 +171,8 @@ that layout. Release 1.1 (run 42) and release 1.0 are kept as history; run
 48, the first clean run of the trees, failed the top on one pin 0.2 fF over
 its load limit, which the ECO's load margin in `a381e2b` closed.
 
-The table gives run 63's figures for release 1.6; figures not read again
-in run 63 name their source.
+The table gives run 63's figures for release 1.6, built from `64a265c`;
+figures not read again in run 63 name their source.
 
 | Target | Required | Run 63 | Source |
 |---|---|---|---|

@@ -1624,7 +1624,10 @@ the rest of it takes. In a trial on the slice's base layout the diodes stood
 up to 46.7 um from their pins, outside the keep-outs, and two nets at the
 address pins of a dual-port macro still read 254 at Metal3, with no diode
 or driver joined to them below Metal4. The keep-outs only served placement,
-and their rows hold no other cell. The script stops
+and their rows hold no other cell. Without them the own floorplan check's
+keep-out rule misses on this slice, with 945 diodes and 1,008 fill cells
+within 3.84 um of a macro and no logic cell, and ``signoff/pending`` lists
+it. The script stops
 if a diode ends farther than ``ECO_DIODE_REACH`` from its pin (12 um, the
 depth of a keep-out, message FLW 1032).
 

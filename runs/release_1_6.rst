@@ -176,9 +176,22 @@ variant ``sram_antenna``, each with its sign-off run's extraction):
        0.118 ns (limit 0.2)
    * - Slice utilisation
      - 51.6% (limit 51 to 55%)
+   * - Floorplan and scan targets
+     - slice 22 of 23, the miss listed in ``signoff/pending``; top 27 of 27,
+       channels 29.76 um
+   * - Gated flops
+     - 94.14% (19,325 of 20,529)
+   * - Power ratios
+     - idle 2.2%, partial load 26.7% of full load
 
-The rest of ``own-checks`` (power ratios, gated flops, floorplan and
-``antenna-gds`` itself, which ran by hand on both GDS files above) and
+The floorplan check's keep-out rule (no cell within 3.84 um of a macro)
+misses on the new slice: ``MISS  aclr_slice keep_outs: 1953 cells within
+3.84 um of a macro``, 945 diodes and 1,008 fill cells, no logic cell. The
+ECO removed the pin-side keep-outs on purpose, so the miss stands in
+``signoff/pending`` with that reason; the pins' fan-out routed with no
+violation, and DRC and LVS passed.
+
+``antenna-gds`` itself, which ran by hand on both GDS files above, and
 ``make -k own-faults`` were still running when this record was written.
 The planted fault of ``antenna-gds`` was caught in ``make
 fault-antenna-gds`` and in the landing checks' form.

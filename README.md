@@ -215,7 +215,11 @@ Open: releases 1.5 and 1.6 have not been built and judged by one whole
 `make signoff` run; their steps ran one by one on run 60's and run 63's
 builds, and in run 63 the sign-off runs of releases 1.3 to 1.5 were not
 repeated. The GDS of releases 1.2.1 to 1.5's slice keeps its two nets over
-the antenna limit (`signoff/pending`). `make
+the antenna limit (`signoff/pending`). Release 1.6's slice misses the
+plan's keep-out rule with 945 of its SRAM input diodes and 1,008 fill cells
+within 3.84 um of a macro, no logic cell among them, because the ECO
+removed the pin-side keep-outs to put the diodes next to their pins
+(`signoff/pending`). `make
 power-table` cannot read release 1.4's to release 1.6's top database, which
 `flow/scripts/slice_abstract.tcl` reads from DEF without Liberty, so that
 its masters carry no sequential flag (`runs/release_1_4.rst`, Power); the

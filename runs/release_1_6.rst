@@ -191,10 +191,18 @@ ECO removed the pin-side keep-outs on purpose, so the miss stands in
 ``signoff/pending`` with that reason; the pins' fan-out routed with no
 violation, and DRC and LVS passed.
 
-``antenna-gds`` itself, which ran by hand on both GDS files above, and
-``make -k own-faults`` were still running when this record was written.
-The planted fault of ``antenna-gds`` was caught in ``make
-fault-antenna-gds`` and in the landing checks' form.
+``make -k own-faults`` with the same variables caught every planted fault,
+``fault-antenna-gds`` among them (``MISS antenna_fault.antenna_gds: 1 net
+at or over the antenna limit``). ``antenna-gds`` inside ``make
+own-checks`` was still running when this record was written; it ran by
+hand on both GDS files above.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of ``6dc46d8`` with an empty ``HOME`` passed 19
+of 19 checks in 20.5 minutes, among them the GDS antenna check on its
+planted fault (``antenna_fault_write``, ``antenna_fault``).
 
 Not run
 -------

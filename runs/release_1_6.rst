@@ -193,9 +193,11 @@ violation, and DRC and LVS passed.
 
 ``make -k own-faults`` with the same variables caught every planted fault,
 ``fault-antenna-gds`` among them (``MISS antenna_fault.antenna_gds: 1 net
-at or over the antenna limit``). ``antenna-gds`` inside ``make
-own-checks`` was still running when this record was written; it ran by
-hand on both GDS files above.
+at or over the antenna limit``). ``antenna-gds`` inside ``make own-checks`` passed on both levels' GDS as
+it had by hand. ``make own-checks`` ran before the keep-out row was listed
+and so ended with the floorplan miss; ``make floorplan`` with the row in
+place exits 0 (``floorplan aclr_slice: 22 passed, 1 missed, 1 of them
+pending``).
 
 Continuous integration
 ----------------------

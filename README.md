@@ -53,8 +53,9 @@ top is release 1.5's, read again from its DEF with the new slice's
 abstract, which equals release 1.5's, and streamed with the new slice's
 GDS (top variant `sram_antenna`). Run 63, on a rebuild of releases 1.3 to
 1.5 from this tree, signed off the new slice (30 checks) and its top (31)
-with SIGNOFF PASS, and the own checks that had ended when the records were
-written passed (`runs/release_1_6.rst`). `signoff run --release`,
+with SIGNOFF PASS; every own check passed but the keep-out rule, which
+`signoff/pending` lists, and every planted fault was caught
+(`runs/release_1_6.rst`). `signoff run --release`,
 acceptance, the power and drop of each workload and the hand-off were not
 run for release 1.6.
 
